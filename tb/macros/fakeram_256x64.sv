@@ -1,0 +1,22 @@
+// Simulation model of the kit's fakeram_256x64 with its LEF and Liberty pins
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+  string self;
+
+  initial self = $sformatf("%m");
+
+  // Output holds except after a read
+  always @(posedge clk) begin
+    if (ce_in && we_in) mem[addr_in] <= wd_in;
+    if (ce_in && !we_in) rd_out <= hake_fault_pkg::apply(self, int'(addr_in), mem[addr_in]);
+  end
+
+endmodule

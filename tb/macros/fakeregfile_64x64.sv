@@ -1,0 +1,28 @@
+// Simulation model of the kit's fakeregfile_64x64 with its LEF and Liberty pins
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+  string self;
+
+  initial self = $sformatf("%m");
+
+  // A read of the word written in the same cycle returns the old data
+  always @(posedge rclk) begin
+    if (ren_in) rdata_out <= hake_fault_pkg::apply(self, int'(raddr_in), mem[raddr_in]);
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+endmodule
