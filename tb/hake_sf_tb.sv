@@ -1,0 +1,1228 @@
+`timescale 1ns/1ps
+// Self-checking testbench of hake_sf
+module hake_sf_tb;
+
+  import hake_pkg::*;
+  import hake_ref_pkg::*;
+  import hake_tb_check::*;
+
+  // Registers
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_BIST_CTRL = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_BIST_FAIL_LO = 12'h010;
+  localparam logic [11:0] ADDR_BIST_FAIL_HI = 12'h014;
+  localparam logic [11:0] ADDR_BIST_FAIL_TOP = 12'h018;
+  localparam logic [11:0] ADDR_BIST_CYCLES = 12'h01C;
+  localparam logic [11:0] ADDR_ECC_LOG = 12'h020;
+  localparam logic [11:0] ADDR_PROTO_ERR = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h4853_4601;
+
+  localparam int STATUS_INIT_DONE = 0;
+  localparam int STATUS_ENABLED = 1;
+  localparam int STATUS_BIST_BUSY = 2;
+  localparam int STATUS_BIST_DONE = 3;
+  localparam int STATUS_BIST_PASS = 4;
+  localparam int STATUS_CORE_IN_RESET = 5;
+
+  // March C- on 256 words and the sweep after it
+  localparam int BIST_LEAST_CYCLES = 10 * 256 + 256;
+  localparam int BIST_MOST_CYCLES = 5999;
+
+  // Traffic profiles
+  localparam int TRAFFIC_WORKLOAD = 0;
+  localparam int TRAFFIC_DEVICE_ONLY = 1;
+  localparam int TRAFFIC_STRESS = 2;
+  localparam int TRAFFIC_SLOW = 3;
+
+  // Clocks
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #5 pclk = ~pclk;
+  always #5 scan_clk = ~scan_clk;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic hreq_valid;
+  logic [63:0] hreq_data;
+  logic hreq_credit;
+  logic dreq_valid;
+  logic [63:0] dreq_data;
+  logic dreq_credit;
+  logic srsp_valid;
+  logic [15:0] srsp_data;
+  logic srsp_credit;
+  logic res_valid;
+  logic [39:0] res_data;
+  logic res_credit;
+  logic snp_valid;
+  logic [67:0] snp_data;
+  logic snp_credit;
+  logic [11:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic [ALL_CHAINS-1:0] scan_out;
+
+  hake_sf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hreq_valid(hreq_valid),
+    .hreq_data(hreq_data),
+    .hreq_credit(hreq_credit),
+    .dreq_valid(dreq_valid),
+    .dreq_data(dreq_data),
+    .dreq_credit(dreq_credit),
+    .srsp_valid(srsp_valid),
+    .srsp_data(srsp_data),
+    .srsp_credit(srsp_credit),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_credit(res_credit),
+    .snp_valid(snp_valid),
+    .snp_data(snp_data),
+    .snp_credit(snp_credit),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_clk(scan_clk),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  hake_tb_home_agent u_home (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hreq_valid(hreq_valid),
+    .hreq_data(hreq_data),
+    .hreq_credit(hreq_credit),
+    .dreq_valid(dreq_valid),
+    .dreq_data(dreq_data),
+    .dreq_credit(dreq_credit),
+    .srsp_valid(srsp_valid),
+    .srsp_data(srsp_data),
+    .srsp_credit(srsp_credit)
+  );
+
+  hake_tb_port_logic u_port (
+    .clk(clk),
+    .rst_n(rst_n),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_credit(res_credit),
+    .snp_valid(snp_valid),
+    .snp_data(snp_data),
+    .snp_credit(snp_credit)
+  );
+
+  hake_tb_apb u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr)
+  );
+
+  // Credit rules of every channel
+  hake_tb_credit_rule #(.CHANNEL("hreq"), .MAXIMUM(64)) u_hreq_rule (.clk(clk), .rst_n(rst_n), .credit(hreq_credit), .valid(hreq_valid));
+  hake_tb_credit_rule #(.CHANNEL("dreq"), .MAXIMUM(64)) u_dreq_rule (.clk(clk), .rst_n(rst_n), .credit(dreq_credit), .valid(dreq_valid));
+  hake_tb_credit_rule #(.CHANNEL("srsp"), .MAXIMUM(4)) u_srsp_rule (.clk(clk), .rst_n(rst_n), .credit(srsp_credit), .valid(srsp_valid));
+  hake_tb_credit_rule #(.CHANNEL("res"), .MAXIMUM(31)) u_res_rule (.clk(clk), .rst_n(rst_n), .credit(res_credit), .valid(res_valid));
+  hake_tb_credit_rule #(.CHANNEL("snp"), .MAXIMUM(31)) u_snp_rule (.clk(clk), .rst_n(rst_n), .credit(snp_credit), .valid(snp_valid));
+
+  // Core outputs stay quiet in reset, once the synchronizer has acted
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 6) begin
+        checking = 1'b1;
+        if (res_valid || snp_valid || hreq_credit || dreq_credit || srsp_credit) begin
+          fail("result, snoop or credit while rst_n is low");
+        end
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // Watchdog
+  int watchdog_us = 100;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    finished = 1'b1;
+    $display("BENCH FAIL watchdog: run still going after %0d us, %0d checks failed", watchdog_us, errors);
+    $finish;
+  end
+
+  // Traffic
+  bit traffic_on = 1'b0;
+  int traffic_profile = TRAFFIC_WORKLOAD;
+  int backlog_limit = 512;
+  int unsigned tag_counter = 0;
+
+  function automatic logic [LINE_BITS-1:0] fresh_line(int slice, int set);
+    tag_counter++;
+    return line_at(slice, set, 36'h7_1c00_0000 + TAG_BITS'(tag_counter));
+  endfunction
+
+  // 16 lines on each of the 1024 indices
+  function automatic logic [LINE_BITS-1:0] spread_line(int unsigned number);
+    logic [13:0] bits;
+    bits = number[13:0];
+    return rebuild_line(36'h0_a5f0_0000 | TAG_BITS'(bits[13:10]), bits[9:0]);
+  endfunction
+
+  // Lines crowded onto a few sets of every slice
+  int dense_sets = 8;
+  int dense_lines = 14;
+
+  function automatic logic [LINE_BITS-1:0] dense_line(int unsigned number);
+    int slot;
+    int set;
+    slot = int'(number % dense_sets);
+    set = 17 + 29 * (slot / SLICES);
+    return line_at(slot % SLICES, set % SETS, 36'h3_1400_0000 + TAG_BITS'(number / dense_sets));
+  endfunction
+
+  function automatic void push(logic src, logic [3:0] opcode, int cache_id, logic [LINE_BITS-1:0] line);
+    request_t request;
+    request.opcode = opcode;
+    request.cache_id = cache_id[CACHE_ID_BITS-1:0];
+    request.line = line;
+    if (src) device_backlog.push_back(request);
+    else host_backlog.push_back(request);
+  endfunction
+
+  // Mix of the throughput figure, in percent of all requests
+  function automatic void push_mix(bit device_only);
+    int unsigned pick;
+    logic [LINE_BITS-1:0] line;
+    pick = device_only ? random_below(75) : random_below(100);
+    line = spread_line(random_below(16384));
+    if (pick < 35) push(1'b1, OP_RD_SHARED, random_below(16), line);
+    else if (pick < 55) push(1'b1, OP_RD_OWN, random_below(16), line);
+    else if (pick < 65) push(1'b1, OP_EVICT_CLEAN, random_below(16), line);
+    else if (pick < 75) push(1'b1, OP_EVICT_DIRTY, random_below(16), line);
+    else if (pick < 90) push(1'b0, OP_LOOKUP, 0, line);
+    else push(1'b0, OP_LOOKUP_INV, 0, line);
+  endfunction
+
+  // Any opcode on either channel, reserved codes included
+  logic [3:0] reserved_codes [10] = '{4'd4, 4'd5, 4'd6, 4'd7, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+
+  function automatic void push_stress(logic src);
+    int unsigned pick;
+    logic [3:0] opcode;
+    int cache_id;
+    pick = random_below(100);
+    if (pick < 30) opcode = OP_RD_SHARED;
+    else if (pick < 48) opcode = OP_RD_OWN;
+    else if (pick < 58) opcode = OP_EVICT_CLEAN;
+    else if (pick < 68) opcode = OP_EVICT_DIRTY;
+    else if (pick < 82) opcode = OP_LOOKUP;
+    else if (pick < 94) opcode = OP_LOOKUP_INV;
+    else opcode = reserved_codes[random_below(10)];
+    cache_id = (src || opcode inside {OP_RD_SHARED, OP_RD_OWN, OP_EVICT_CLEAN, OP_EVICT_DIRTY}) ? random_below(16) : 0;
+    push(src, opcode, cache_id, dense_line(random_below(dense_sets * dense_lines)));
+  endfunction
+
+  always @(negedge clk) begin
+    if (traffic_on && rst_n) begin
+      case (traffic_profile)
+        TRAFFIC_WORKLOAD: begin
+          if (host_backlog.size() + device_backlog.size() < backlog_limit) push_mix(1'b0);
+        end
+        TRAFFIC_DEVICE_ONLY: begin
+          while (device_backlog.size() < 8) push_mix(1'b1);
+        end
+        TRAFFIC_STRESS: begin
+          if (host_backlog.size() < 16 && random_below(100) < 40) push_stress(1'b0);
+          if (device_backlog.size() < 16 && random_below(100) < 60) push_stress(1'b1);
+        end
+        default: begin
+          if (device_backlog.size() < 16 && random_below(100) < 60) begin
+            push(1'b1, random_below(2) == 0 ? OP_RD_SHARED : OP_RD_OWN, random_below(16), dense_line(random_below(dense_sets * dense_lines)));
+          end
+          if (host_backlog.size() < 16 && random_below(100) < 30) push(1'b0, OP_LOOKUP, 0, spread_line(random_below(16384)));
+        end
+      endcase
+    end
+  end
+
+  // Run control
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic finish_run(string reason);
+    report_leftovers();
+    $display("east credits held by the block: res %0d snp %0d; west credits held by the bench: hreq %0d dreq %0d srsp %0d",
+             u_res_rule.held, u_snp_rule.held, u_hreq_rule.held, u_dreq_rule.held, u_srsp_rule.held);
+    $display("results %0d (host %0d, device %0d), snoops %0d, victims %0d, responses %0d, results with rsp_due %0d, with ecc_err %0d, peak waiting mids %0d",
+             results_seen, results_by_src[0], results_by_src[1], snoops_seen, victims_made, responses_sent, rsp_due_results, ecc_results, waiting_peak);
+    if (reason != "") fail(reason);
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed, first: %s", errors, first_error);
+    $finish;
+    forever @(negedge clk);
+  endtask
+
+  task automatic wait_drained(int limit, string step);
+    int waited;
+    waited = 0;
+    while (!drained() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!drained()) begin
+      finish_run($sformatf("traffic did not drain within %0d cycles after %s: %0d requests without result, %0d snoops and %0d responses due",
+                           limit, step, outstanding.num(), expected_snoops.size(), responses.size()));
+    end
+    wait_cycles(4);
+  endtask
+
+  // APB
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit expect_error, string name);
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    u_apb.access(1'b1, address, data, 1'b0, 1'b0, unused, error, completed);
+    if (!completed) fail($sformatf("APB write of %s never completed", name));
+    else if (error != expect_error) fail($sformatf("APB write of %s: pslverr %0d, expected %0d", name, error, expect_error));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit expect_error, input string name);
+    bit error;
+    bit completed;
+    u_apb.access(1'b0, address, 32'd0, 1'b0, 1'b0, data, error, completed);
+    if (!completed) fail($sformatf("APB read of %s never completed", name));
+    else if (error != expect_error) fail($sformatf("APB read of %s: pslverr %0d, expected %0d", name, error, expect_error));
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(address, data, 1'b0, name);
+    if ((data & mask) !== value) fail($sformatf("%s reads %h, expected %h under mask %h", name, data, value, mask));
+  endtask
+
+  task automatic wait_status(int field, bit value, int polls, string name);
+    logic [31:0] status;
+    for (int poll = 0; poll < polls; poll++) begin
+      reg_read(ADDR_STATUS, status, 1'b0, "STATUS");
+      if (status[field] == value) return;
+    end
+    finish_run($sformatf("STATUS bit %0d (%s) did not reach %0d", field, name, value));
+  endtask
+
+  // Resets, with the home agent and the port logic reset along with the core
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+    traffic_on = 1'b0;
+    core_reset();
+    u_home.credits_allowed = 1'b0;
+    u_home.reset_marks();
+    u_port.reset_marks();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic enable_block(bit wait_full);
+    int waited;
+    wait_status(STATUS_INIT_DONE, 1'b1, 100, "init_done");
+    u_home.credits_allowed = 1'b1;
+    reg_write(ADDR_CTRL, 32'd1, 1'b0, "CTRL.enable");
+    if (!wait_full) return;
+    waited = 0;
+    while (waited < 400 && !(u_home.host_credits == 64 && u_home.device_credits == 64 && u_home.response_credits == 4)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("west credits after enable: host %0d device %0d response %0d, expected 64, 64 and 4", u_home.host_credits, u_home.device_credits, u_home.response_credits));
+  endtask
+
+  task automatic bring_up();
+    power_on();
+    enable_block(1'b1);
+  endtask
+
+  task automatic check_logs_clear();
+    wait_cycles(120);
+    expect_reg(ADDR_PROTO_ERR, 32'hffff_ffff, 32'd0, "PROTO_ERR");
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'd0, "ECC_LOG");
+  endtask
+
+  // Idle latency and lookups to one slice a few cycles apart (R3), three completions in one cycle (R4)
+  task automatic test_latency();
+    logic [LINE_BITS-1:0] lines [4];
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] other;
+    logic [LINE_BITS-1:0] third;
+    logic [LINE_BITS-1:0] aligned [3];
+    int worst;
+    int best;
+    int slice;
+
+    bring_up();
+    wait_cycles(100);
+    if (u_home.host_credits != 64 || u_home.device_credits != 64 || u_home.response_credits != 4) begin
+      fail($sformatf("west credits at rest: host %0d device %0d response %0d", u_home.host_credits, u_home.device_credits, u_home.response_credits));
+    end
+
+    // Both heads ready in one cycle for the first time after reset: the host queue goes first
+    line = fresh_line(0, 7);
+    other = fresh_line(0, 8);
+    @(negedge clk);
+    push(1'b1, OP_LOOKUP, 0, other);
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(400, "a pair on both queues after reset");
+    if (line_result[longint'(line)] >= line_result[longint'(other)]) fail("the first pair after reset issued the device queue ahead of the host queue");
+
+    // One request at a time
+    for (int slice_number = 0; slice_number < SLICES; slice_number++) lines[slice_number] = fresh_line(slice_number, 3 + slice_number);
+    worst = 0;
+    best = 1000;
+    for (int step = 0; step < 16; step++) begin
+      @(negedge clk);
+      case (step)
+        0, 1, 2, 3: push(1'b1, OP_RD_SHARED, step + 1, lines[step]);
+        4, 5, 6, 7: push(1'b0, OP_LOOKUP, 0, lines[step - 4]);
+        8, 9: push(1'b1, OP_RD_OWN, 9, lines[step - 8]);
+        10: push(1'b0, OP_LOOKUP_INV, 0, lines[2]);
+        11: push(1'b1, OP_EVICT_DIRTY, 4, lines[3]);
+        12: push(1'b0, OP_LOOKUP, 0, fresh_line(0, 40));
+        13: push(1'b1, OP_RD_OWN, 6, fresh_line(1, 41));
+        14: push(1'b0, OP_RD_SHARED, 6, fresh_line(2, 42));
+        default: push(1'b1, OP_LOOKUP, 0, lines[0]);
+      endcase
+      wait_drained(400, "an idle request");
+      wait_cycles(20);
+      if (last_latency != 10) fail($sformatf("idle request %0d took %0d cycles from valid to res_valid, expected 10", step, last_latency));
+      if (last_latency > worst) worst = last_latency;
+      if (last_latency < best) best = last_latency;
+    end
+    $display("idle latency from %0d to %0d cycles", best, worst);
+    $display("FIGURE idle_latency_cycles %0d", worst);
+
+    // Two lookups to one slice, 1 to 5 cycles apart
+    for (int gap = 1; gap <= 5; gap++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        slice = (gap + variant) % SLICES;
+        other = fresh_line(slice, 100 + 8 * gap + variant);
+        push(1'b1, OP_RD_SHARED, 1, other);
+        wait_drained(400, "a set prepared");
+        line = fresh_line(slice, 60 + 8 * gap + variant);
+        third = fresh_line(slice, 200 + 8 * gap + variant);
+        @(negedge clk);
+        case (variant)
+          0: push(1'b1, OP_RD_SHARED, 2, line);
+          1: push(1'b1, OP_RD_SHARED, 5, other);
+          2: push(1'b1, OP_RD_OWN, 2, line);
+          default: push(1'b0, OP_RD_SHARED, 2, line);
+        endcase
+        wait_cycles(gap);
+        case (variant)
+          0: push(1'b1, OP_RD_SHARED, 3, other);
+          1: push(1'b1, OP_RD_SHARED, 3, line);
+          2: push(1'b1, OP_RD_OWN, 3, third);
+          default: push(1'b1, OP_RD_SHARED, 3, other);
+        endcase
+        wait_drained(400, "two lookups to one slice");
+        push(1'b0, OP_LOOKUP, 0, line);
+        push(1'b0, OP_LOOKUP, 0, other);
+        push(1'b0, OP_LOOKUP, 0, third);
+        wait_drained(400, "lookups after a close pair");
+      end
+    end
+
+    // Lookups to slices a, a, a, a, b, b, c, c in consecutive cycles read together at the
+    // 4th, 6th and 7th, so three victims complete in one cycle
+    for (int turn = 0; turn < SLICES; turn++) begin
+      int slice_a;
+      int slice_b;
+      int slice_c;
+      slice_a = turn;
+      slice_b = (turn + 3) % SLICES;
+      slice_c = (turn + 2) % SLICES;
+      for (int way = 0; way < WAYS; way++) begin
+        line = fresh_line(slice_a, 150 + turn);
+        push(1'b1, OP_RD_SHARED, way, line);
+        if (way % 3 == 0) push(1'b1, OP_RD_SHARED, way + 1, line);
+        push(1'b1, OP_RD_OWN, way + 2, fresh_line(slice_b, 160 + turn));
+        line = fresh_line(slice_c, 170 + turn);
+        push(1'b1, OP_RD_SHARED, way + 3, line);
+        if (way % 2 == 1) push(1'b0, OP_RD_SHARED, way + 4, line);
+      end
+      wait_drained(1000, "three sets filled");
+      @(negedge clk);
+      aligned[0] = fresh_line(slice_a, 150 + turn);
+      aligned[1] = fresh_line(slice_b, 160 + turn);
+      aligned[2] = fresh_line(slice_c, 170 + turn);
+      push(1'b1, OP_LOOKUP, 0, fresh_line(slice_a, 180));
+      push(1'b1, OP_LOOKUP, 0, fresh_line(slice_a, 181));
+      push(1'b1, OP_LOOKUP, 0, fresh_line(slice_a, 182));
+      push(1'b1, OP_RD_SHARED, 11, aligned[0]);
+      push(1'b1, OP_LOOKUP, 0, fresh_line(slice_b, 183));
+      push(1'b1, OP_RD_OWN, 12, aligned[1]);
+      push(1'b1, OP_RD_SHARED, 13, aligned[2]);
+      push(1'b1, OP_LOOKUP, 0, fresh_line(slice_c, 184));
+      wait_drained(1000, "three victims in one cycle");
+      $display("victim results of slices %0d, %0d and %0d left in cycles %0d, %0d and %0d", slice_a, slice_b, slice_c,
+               line_result[longint'(aligned[0])], line_result[longint'(aligned[1])], line_result[longint'(aligned[2])]);
+    end
+
+    // Victims in all four slices on consecutive cycles
+    for (int slice_number = 0; slice_number < SLICES; slice_number++) begin
+      for (int way = 0; way < WAYS; way++) push(1'b1, OP_RD_SHARED, way + slice_number, fresh_line(slice_number, 190));
+    end
+    wait_drained(1000, "four sets filled");
+    @(negedge clk);
+    for (int slice_number = 0; slice_number < SLICES; slice_number++) push(1'b1, OP_RD_OWN, 14, fresh_line(slice_number, 190));
+    for (int slice_number = 0; slice_number < SLICES; slice_number++) push(1'b0, OP_RD_SHARED, 15, fresh_line(SLICES - 1 - slice_number, 190));
+    wait_drained(1000, "victims in four slices");
+
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Same-set and same-line pairs (R1), requests held for holders, res_credit withheld (R5)
+  task automatic test_conflict();
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] second;
+    logic [LINE_BITS-1:0] victim;
+    logic [LINE_BITS-1:0] others [6];
+    longint results_before;
+    longint snoops_before;
+    int slice;
+    int set;
+
+    bring_up();
+
+    // Two lines of one set from one queue, 0 to 3 cycles apart
+    for (int src = 0; src < 2; src++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        slice = (src * 2 + gap) % SLICES;
+        set = 10 + src * 8 + gap;
+        line = fresh_line(slice, set);
+        second = fresh_line(slice, set);
+        @(negedge clk);
+        push(src[0], OP_RD_SHARED, 1, line);
+        wait_cycles(gap);
+        push(src[0], OP_RD_SHARED, 2, second);
+        wait_drained(400, "a same-set pair");
+        push(1'b0, OP_LOOKUP, 0, line);
+        push(1'b1, OP_LOOKUP, 0, second);
+        wait_drained(400, "lookups after a same-set pair");
+      end
+    end
+
+    // One line from one queue
+    for (int src = 0; src < 2; src++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        line = fresh_line(gap, 30 + src);
+        @(negedge clk);
+        push(src[0], OP_RD_SHARED, 1, line);
+        wait_cycles(gap);
+        push(src[0], OP_RD_SHARED, 2, line);
+        wait_cycles(gap);
+        push(src[0], OP_EVICT_CLEAN, 1, line);
+        wait_cycles(gap);
+        push(src[0], OP_RD_OWN, 3, line);
+        push(src[0], OP_LOOKUP, 0, line);
+        push(src[0], OP_EVICT_DIRTY, 3, line);
+        push(src[0], OP_LOOKUP_INV, 0, line);
+        wait_drained(600, "a same-line sequence");
+      end
+    end
+
+    // Both queues, in one cycle and one or two cycles apart
+    for (int stagger = 0; stagger < 3; stagger++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        slice = (stagger + variant) % SLICES;
+        set = 40 + 4 * stagger + variant;
+        line = fresh_line(slice, set);
+        second = fresh_line(slice, set);
+        push(1'b1, OP_RD_SHARED, 1, line);
+        push(1'b1, OP_RD_SHARED, 2, line);
+        wait_drained(400, "a line prepared");
+        @(negedge clk);
+        case (variant)
+          0: push(1'b0, OP_LOOKUP_INV, 0, line);
+          1: push(1'b0, OP_LOOKUP, 0, second);
+          2: push(1'b0, OP_RD_SHARED, 4, second);
+          default: push(1'b0, OP_EVICT_DIRTY, 1, line);
+        endcase
+        wait_cycles(stagger);
+        case (variant)
+          0: push(1'b1, OP_RD_SHARED, 3, line);
+          1: push(1'b1, OP_RD_OWN, 4, second);
+          2: push(1'b1, OP_RD_OWN, 5, second);
+          default: push(1'b1, OP_RD_OWN, 2, line);
+        endcase
+        wait_drained(600, "a pair from both queues");
+        push(1'b0, OP_LOOKUP, 0, line);
+        push(1'b0, OP_LOOKUP, 0, second);
+        wait_drained(400, "lookups after a pair from both queues");
+      end
+    end
+
+    // A later request to a line waits for the holders named by LOOKUP_INV or RD_OWN
+    response_latency = 60;
+    for (int variant = 0; variant < 3; variant++) begin
+      line = fresh_line(variant, 80);
+      case (variant)
+        0: begin
+          push(1'b1, OP_RD_SHARED, 1, line);
+          push(1'b1, OP_RD_SHARED, 2, line);
+          push(1'b1, OP_RD_SHARED, 3, line);
+        end
+        1: begin
+          push(1'b1, OP_RD_SHARED, 1, line);
+          push(1'b1, OP_RD_SHARED, 2, line);
+        end
+        default: push(1'b1, OP_RD_OWN, 7, line);
+      endcase
+      wait_drained(400, "holders prepared");
+      for (int index = 0; index < 6; index++) others[index] = fresh_line((variant + index) % SLICES, 90 + index);
+      @(negedge clk);
+      case (variant)
+        0: begin
+          push(1'b0, OP_LOOKUP_INV, 0, line);
+          push(1'b1, OP_RD_SHARED, 4, line);
+        end
+        1: begin
+          push(1'b1, OP_RD_OWN, 3, line);
+          push(1'b1, OP_RD_SHARED, 1, line);
+        end
+        default: begin
+          push(1'b0, OP_LOOKUP_INV, 0, line);
+          push(1'b1, OP_EVICT_DIRTY, 7, line);
+        end
+      endcase
+      for (int index = 0; index < 6; index++) push(1'b0, OP_LOOKUP, 0, others[index]);
+      wait_drained(1000, "a request held for holders");
+      for (int index = 0; index < 6; index++) begin
+        if (line_result[longint'(others[index])] >= line_result[longint'(line)]) begin
+          fail($sformatf("lookup of line %h on the other queue waited behind a blocked line", others[index]));
+        end
+      end
+    end
+    response_latency = 16;
+
+    // A victim snoop waits for the results queued before it while res_credit is withheld
+    slice = 1;
+    set = 120;
+    for (int way = 0; way < WAYS - 1; way++) begin
+      line = fresh_line(slice, set);
+      push(1'b1, OP_RD_SHARED, 2, line);
+      push(1'b1, OP_RD_SHARED, 3, line);
+    end
+    wait_drained(600, "a set with two holders a way");
+    u_port.hold_results = 1'b1;
+    wait_cycles(4);
+    results_before = results_seen;
+    snoops_before = snoops_seen;
+    for (int index = 0; index < 8; index++) push(1'b1, OP_LOOKUP, 0, fresh_line(slice, set + 1 + index));
+    victim = fresh_line(slice, set);
+    push(1'b1, OP_RD_SHARED, 1, victim);
+    push(1'b1, OP_RD_SHARED, 4, fresh_line(slice, set));
+    wait_cycles(150);
+    if (results_seen - results_before != 8) fail($sformatf("%0d results left on 8 held credits", results_seen - results_before));
+    if (snoops_seen != snoops_before) fail("a victim snoop left while the results ahead of it waited for res_credit");
+    u_port.hold_results = 1'b0;
+    wait_drained(600, "res_credit released");
+
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Slow snoop responses fill the waiting entries, then issue recovers (R6)
+  task automatic test_slow_snoop();
+    longint capped_cycles;
+    longint host_results_capped;
+    longint host_before;
+
+    bring_up();
+    dense_sets = 64;
+    dense_lines = 12;
+    traffic_profile = TRAFFIC_SLOW;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+
+    response_latency = 500;
+    capped_cycles = 0;
+    host_results_capped = 0;
+    for (int step = 0; step < 2500; step++) begin
+      host_before = results_by_src[0];
+      @(negedge clk);
+      if (waiting_mids >= PENDING_CAP) begin
+        capped_cycles++;
+        host_results_capped += results_by_src[0] - host_before;
+      end
+    end
+    response_latency = 16;
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    wait_drained(4000, "slow responses");
+
+    $display("waiting peak %0d, %0d cycles at the cap, %0d host lookups completed there", waiting_peak, capped_cycles, host_results_capped);
+    if (waiting_peak != PENDING_CAP) fail($sformatf("waiting match entries peaked at %0d, expected the cap of %0d", waiting_peak, PENDING_CAP));
+    if (capped_cycles > 0 && host_results_capped == 0) fail("host lookups stopped while the waiting entries were at their cap");
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Sustained workload of the throughput figure (R2, R6)
+  task automatic test_workload();
+    longint start;
+    real rate;
+    real device_rate;
+    realtime window_start;
+    realtime window_end;
+
+    bring_up();
+    traffic_profile = TRAFFIC_WORKLOAD;
+    traffic_on = 1'b1;
+    wait_cycles(12000);
+    start = results_seen;
+    window_start = $realtime;
+    wait_cycles(4000);
+    rate = real'(results_seen - start) / 4000.0;
+    window_end = $realtime;
+
+    traffic_profile = TRAFFIC_DEVICE_ONLY;
+    wait_cycles(1000);
+    start = results_seen;
+    wait_cycles(3000);
+    device_rate = real'(results_seen - start) / 3000.0;
+    traffic_on = 1'b0;
+    wait_drained(4000, "the workload");
+
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    $display("FIGURE workload_window_start_ns %0.0f", window_start);
+    $display("FIGURE workload_window_end_ns %0.0f", window_end);
+    $display("FIGURE requests_per_cycle_device_only %0.3f", device_rate);
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // BIST on good and faulty macros, enable refused while it runs, start refused once enabled (R9)
+  task automatic run_bist(output logic [31:0] status, output int cycles);
+    longint start;
+    longint finish;
+    bit busy_seen;
+    logic [31:0] cycles_register;
+    start = cycle;
+    reg_write(ADDR_BIST_CTRL, 32'd1, 1'b0, "BIST_CTRL.start");
+    busy_seen = 1'b0;
+    status = '0;
+    for (int poll = 0; poll < 2000 && !status[STATUS_BIST_DONE]; poll++) begin
+      reg_read(ADDR_STATUS, status, 1'b0, "STATUS");
+      if (status[STATUS_BIST_BUSY] && !busy_seen) begin
+        busy_seen = 1'b1;
+        reg_write(ADDR_CTRL, 32'd1, 1'b1, "CTRL.enable while BIST runs");
+        reg_write(ADDR_BIST_CTRL, 32'd1, 1'b1, "BIST_CTRL.start while BIST runs");
+      end
+    end
+    finish = cycle;
+    if (!status[STATUS_BIST_DONE]) finish_run("BIST never reported done");
+    if (!busy_seen) fail("STATUS.bist_busy never read 1 while BIST ran");
+    if (status[STATUS_BIST_BUSY] || status[STATUS_ENABLED]) fail($sformatf("STATUS %h after BIST, expected neither busy nor enabled", status));
+    reg_read(ADDR_BIST_CYCLES, cycles_register, 1'b0, "BIST_CYCLES");
+    cycles = int'(cycles_register);
+    if (cycles < BIST_LEAST_CYCLES || longint'(cycles) > finish - start) begin
+      fail($sformatf("BIST_CYCLES %0d outside %0d to %0d, the bench's own count", cycles, BIST_LEAST_CYCLES, finish - start));
+    end
+  endtask
+
+  function automatic string failing_macros(logic [31:0] low, logic [31:0] high, logic [31:0] top);
+    string names;
+    logic [63:0] ways;
+    names = "";
+    ways = {high, low};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int way = 0; way < 16; way++) begin
+        if (ways[16 * slice + way]) names = {names, $sformatf(" u_slice_%0d.g_way[%0d]", slice, way)};
+      end
+    end
+    if (top[0]) names = {names, " u_hreq_queue"};
+    if (top[1]) names = {names, " u_dreq_queue"};
+    if (top[2]) names = {names, " u_snoop"};
+    return names == "" ? " none" : names;
+  endfunction
+
+  task automatic check_bist_result(bit pass, logic [31:0] low, logic [31:0] high, logic [31:0] top, logic [31:0] status);
+    logic [31:0] read_low;
+    logic [31:0] read_high;
+    logic [31:0] read_top;
+    reg_read(ADDR_BIST_FAIL_LO, read_low, 1'b0, "BIST_FAIL_LO");
+    reg_read(ADDR_BIST_FAIL_HI, read_high, 1'b0, "BIST_FAIL_HI");
+    reg_read(ADDR_BIST_FAIL_TOP, read_top, 1'b0, "BIST_FAIL_TOP");
+    $display("BIST %s, failing macros:%s", status[STATUS_BIST_PASS] ? "passed" : "failed", failing_macros(read_low, read_high, read_top));
+    if (status[STATUS_BIST_PASS] != pass) fail($sformatf("STATUS.bist_pass %0d, expected %0d", status[STATUS_BIST_PASS], pass));
+    if (read_low !== low || read_high !== high || read_top[2:0] !== top[2:0]) begin
+      fail($sformatf("BIST fail map%s, expected%s", failing_macros(read_low, read_high, read_top), failing_macros(low, high, top)));
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    int cycles_first;
+    int cycles_faulty;
+    int cycles_clean;
+
+    // Started as soon as the APB side sees the core out of reset, on good macros
+    power_on();
+    wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+    run_bist(status, cycles_first);
+    check_bist_result(1'b1, 32'd0, 32'd0, 32'd0, status);
+
+    // One way and the device queue stuck
+    hake_fault_pkg::plant(0, "u_slice_2.g_way[5]", -1, 17, 1'b1);
+    hake_fault_pkg::plant(1, "u_dreq_queue", -1, 40, 1'b0);
+    run_bist(status, cycles_faulty);
+    check_bist_result(1'b0, 32'd0, 32'h0000_0020, 32'h0000_0002, status);
+    hake_fault_pkg::clear_all();
+
+    // A core reset clears the BIST results
+    core_reset_begin();
+    wait_cycles(20);
+    core_reset_end();
+    wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+    wait_status(STATUS_INIT_DONE, 1'b1, 100, "init_done");
+    expect_reg(ADDR_STATUS, 32'h0000_001c, 32'd0, "STATUS BIST bits after a core reset");
+    expect_reg(ADDR_BIST_FAIL_HI, 32'hffff_ffff, 32'd0, "BIST_FAIL_HI after a core reset");
+    expect_reg(ADDR_BIST_FAIL_TOP, 32'h0000_0007, 32'd0, "BIST_FAIL_TOP after a core reset");
+
+    // The other top macros, and single words in the first and last ways
+    hake_fault_pkg::plant(0, "u_slice_0.g_way[0]", 255, 63, 1'b1);
+    hake_fault_pkg::plant(1, "u_snoop", 31, 45, 1'b1);
+    run_bist(status, cycles_clean);
+    check_bist_result(1'b0, 32'h0000_0001, 32'd0, 32'h0000_0004, status);
+    hake_fault_pkg::clear_all();
+    hake_fault_pkg::plant(0, $sformatf("u_slice_1.g_way[%0d]", WAYS - 1), 0, 0, 1'b1);
+    hake_fault_pkg::plant(1, "u_hreq_queue", 63, 0, 1'b0);
+    run_bist(status, cycles_clean);
+    check_bist_result(1'b0, 32'h1 << (16 + WAYS - 1), 32'd0, 32'h0000_0001, status);
+    hake_fault_pkg::clear_all();
+
+    run_bist(status, cycles_clean);
+    check_bist_result(1'b1, 32'd0, 32'd0, 32'd0, status);
+    if (cycles_faulty != cycles_clean) fail($sformatf("BIST_CYCLES %0d with faults and %0d without", cycles_faulty, cycles_clean));
+    $display("FIGURE bist_cycles %0d", cycles_clean);
+
+    // Traffic after BIST, which cleared the filter
+    clear();
+    enable_block(1'b1);
+    traffic_profile = TRAFFIC_STRESS;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    reg_write(ADDR_BIST_CTRL, 32'd1, 1'b1, "BIST_CTRL.start while enabled");
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    wait_drained(3000, "traffic after BIST");
+    expect_reg(ADDR_STATUS, 32'h0000_0027, 32'h0000_0003, "STATUS after a refused start");
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // First east credits after reset, reset in mid-traffic (R10), APB write in flight (R11)
+  task automatic check_first_credits();
+    // Eight result credits since reset, none returned
+    for (int index = 0; index < 12; index++) push(1'b0, OP_LOOKUP, 0, fresh_line(index % SLICES, 70 + index));
+    wait_cycles(300);
+    if (u_port.results_taken != 8) fail($sformatf("%0d results sent on the 8 result credits given after reset", u_port.results_taken));
+    u_port.return_result_credits = 1'b1;
+    u_port.result_ready += 8;
+    wait_drained(600, "the held results");
+
+    // Eight snoop credits since reset, none returned
+    for (int way = 0; way < WAYS; way++) push(1'b1, OP_RD_SHARED, way, fresh_line(2, 77));
+    for (int index = 0; index < 10; index++) push(1'b1, OP_RD_SHARED, index, fresh_line(2, 77));
+    wait_cycles(400);
+    if (u_port.snoops_taken != 8) fail($sformatf("%0d snoops sent on the 8 snoop credits given after reset", u_port.snoops_taken));
+    u_port.return_snoop_credits = 1'b1;
+    u_port.snoop_ready += 8;
+    wait_drained(1000, "the held snoops");
+  endtask
+
+  task automatic hold_east_returns();
+    u_port.return_result_credits = 1'b0;
+    u_port.return_snoop_credits = 1'b0;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    bit enabled;
+    real offset;
+    realtime access_start;
+    real access_ns;
+    longint released;
+
+    hold_east_returns();
+    bring_up();
+    check_first_credits();
+
+    // Reset in mid-traffic, then a request at the first credit
+    traffic_profile = TRAFFIC_STRESS;
+    traffic_on = 1'b1;
+    wait_cycles(1000 + random_below(50));
+    core_reset_begin();
+    hold_east_returns();
+    wait_cycles(100);
+    expect_reg(ADDR_STATUS, 32'd1 << STATUS_CORE_IN_RESET, 32'd1 << STATUS_CORE_IN_RESET, "STATUS.core_in_reset in reset");
+    push(1'b0, OP_RD_SHARED, 2, fresh_line(3, 5));
+    core_reset_end();
+    released = cycle;
+
+    // Enabled during the sweep: no credit before all 256 sets are swept
+    wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+    u_home.credits_allowed = 1'b1;
+    reg_write(ADDR_CTRL, 32'd1, 1'b0, "CTRL.enable during the sweep");
+    wait_drained(600, "the first request after reset");
+    $display("first hreq credit %0d cycles after rst_n rose, first request in the next cycle", u_home.first_credit - released);
+    if (u_home.first_credit < released + SETS) begin
+      fail($sformatf("first hreq credit %0d cycles after rst_n rose, before the sweep of %0d sets", u_home.first_credit - released, SETS));
+    end
+    if (u_home.first_send != u_home.first_credit + 1) begin
+      fail($sformatf("first request after reset sent in cycle %0d, first hreq credit in cycle %0d", u_home.first_send, u_home.first_credit));
+    end
+    check_first_credits();
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    wait_drained(3000, "traffic after the reset");
+
+    // An APB write waiting on the core while rst_n falls, stepped across pclk phases and
+    // across the time the core takes to answer: CTRL.enable with the block enabled,
+    // BIST_CTRL.start before it is enabled
+    access_start = $realtime;
+    reg_write(ADDR_CTRL, 32'd1, 1'b0, "CTRL.enable when enabled");
+    access_ns = $realtime - access_start;
+    enabled = 1'b1;
+    for (int turn = 0; turn < 12; turn++) begin
+      offset = turn * (access_ns + 10.0) / 11.0;
+      fork
+        begin
+          if (enabled) u_apb.access(1'b1, ADDR_CTRL, 32'd1, 1'b0, 1'b0, unused, error, completed);
+          else u_apb.access(1'b1, ADDR_BIST_CTRL, 32'd1, 1'b0, 1'b0, unused, error, completed);
+        end
+        begin
+          @(posedge psel);
+          #(offset);
+          core_reset_begin();
+        end
+      join
+      if (!completed) finish_run($sformatf("APB write left waiting by a core reset %0.1f ns into the access", offset));
+      $display("%s with rst_n falling %0.1f ns into a %0.1f ns access: pslverr %0d", enabled ? "CTRL.enable" : "BIST_CTRL.start", offset, access_ns, error);
+      wait_cycles(100);
+      expect_reg(ADDR_STATUS, 32'd1 << STATUS_CORE_IN_RESET, 32'd1 << STATUS_CORE_IN_RESET, "STATUS.core_in_reset in reset");
+      core_reset_end();
+      wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+      wait_status(STATUS_BIST_BUSY, 1'b0, 40, "bist_busy");
+      expect_reg(ADDR_STATUS, 32'd1 << STATUS_ENABLED, 32'd0, "STATUS.enabled after a core reset");
+      enabled = (turn % 2 == 1);
+      if (enabled) begin
+        enable_block(1'b1);
+        for (int index = 0; index < 24; index++) push(index % 2 == 1, index % 3 == 0 ? OP_RD_OWN : OP_RD_SHARED, index % 16, fresh_line(index % SLICES, 30 + turn));
+        wait_drained(1000, "requests after a reset under APB");
+      end else begin
+        wait_status(STATUS_INIT_DONE, 1'b1, 100, "init_done");
+      end
+    end
+
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // APB reset alone in mid-traffic, accesses at its edges, registers and protocol errors
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    longint results_before;
+
+    bring_up();
+    expect_reg(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID");
+    reg_read(12'h028, data, 1'b1, "unlisted 0x028");
+    if (data != 0) fail($sformatf("unlisted address reads %h", data));
+    reg_read(12'hffc, data, 1'b1, "unlisted 0xffc");
+    if (data != 0) fail($sformatf("unlisted address reads %h", data));
+    reg_write(12'h02c, 32'hdead_beef, 1'b1, "unlisted 0x02c");
+    expect_reg(ADDR_CTRL, 32'd1, 32'd1, "CTRL");
+    expect_reg(ADDR_STATUS, 32'h0000_0027, 32'h0000_0003, "STATUS when enabled");
+    reg_write(ADDR_CTRL, 32'd0, 1'b0, "CTRL with enable 0");
+    expect_reg(ADDR_CTRL, 32'd1, 32'd1, "CTRL after a write of 0");
+
+    // presetn alone while traffic runs
+    traffic_profile = TRAFFIC_STRESS;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    @(negedge pclk);
+    presetn = 1'b0;
+    results_before = results_seen;
+    repeat (10) @(negedge pclk);
+    if (results_seen == results_before) fail("traffic stopped while presetn was low");
+
+    // An access in the first pclk cycle after presetn rises
+    presetn = 1'b1;
+    u_apb.access(1'b0, ADDR_ID, 32'd0, 1'b1, 1'b0, data, error, completed);
+    if (!completed || error || data !== ID_VALUE) fail($sformatf("ID read at presetn rise: completed %0d pslverr %0d data %h", completed, error, data));
+    expect_reg(ADDR_STATUS, 32'h0000_0027, 32'h0000_0003, "STATUS after presetn");
+
+    // An access started while presetn is low
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (5) @(negedge pclk);
+    fork
+      u_apb.access(1'b0, ADDR_STATUS, 32'd0, 1'b1, 1'b0, status, error, completed);
+      begin
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!completed || error || status[1:0] !== 2'b11) fail($sformatf("STATUS read started in APB reset: completed %0d pslverr %0d data %h", completed, error, status));
+
+    // presetn during an access that waits on the core
+    fork
+      u_apb.access(1'b1, ADDR_CTRL, 32'd1, 1'b0, 1'b1, data, error, completed);
+      begin
+        @(posedge psel);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (6) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    expect_reg(ADDR_STATUS, 32'h0000_0027, 32'h0000_0003, "STATUS after presetn during an access");
+
+    // BIST is still refused while the core is enabled
+    reg_write(ADDR_BIST_CTRL, 32'd1, 1'b1, "BIST_CTRL.start after presetn alone");
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(3000, "traffic across presetn");
+    expect_reg(ADDR_STATUS, 32'h0000_0027, 32'h0000_0003, "STATUS after the refused BIST start");
+    check_logs_clear();
+
+    // Protocol errors: a response nobody asked for, then too many east credits
+    send_stray_response(5'd7, 4'd3, 1'b1);
+    wait_cycles(150);
+    expect_reg(ADDR_PROTO_ERR, 32'h0000_0007, 32'h0000_0001, "PROTO_ERR after a stray response");
+    reg_write(ADDR_PROTO_ERR, 32'd0, 1'b0, "PROTO_ERR clear");
+    wait_cycles(150);
+    expect_reg(ADDR_PROTO_ERR, 32'h0000_0007, 32'h0000_0000, "PROTO_ERR after clear");
+    u_res_rule.allow_excess = 1'b1;
+    u_snp_rule.allow_excess = 1'b1;
+    u_port.result_ready += 24;
+    wait_cycles(150);
+    expect_reg(ADDR_PROTO_ERR, 32'h0000_0007, 32'h0000_0002, "PROTO_ERR after 32 result credits");
+    u_port.snoop_ready += 24;
+    wait_cycles(150);
+    expect_reg(ADDR_PROTO_ERR, 32'h0000_0007, 32'h0000_0006, "PROTO_ERR after 32 snoop credits");
+
+    // A core reset clears the error log and the credit counts
+    core_reset_begin();
+    wait_cycles(20);
+    u_res_rule.allow_excess = 1'b0;
+    u_snp_rule.allow_excess = 1'b0;
+    core_reset_end();
+    enable_block(1'b1);
+    expect_reg(ADDR_PROTO_ERR, 32'hffff_ffff, 32'd0, "PROTO_ERR after a core reset");
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(3000, "traffic after protocol errors");
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Planted single-bit and double-bit errors
+  task automatic plant_bit(int slot, int slice, int way, int set, int bit_index, bit value);
+    hake_fault_pkg::plant(slot, $sformatf("u_slice_%0d.g_way[%0d]", slice, way), set, bit_index, value);
+  endtask
+
+  task automatic test_ecc();
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] second;
+    logic [53:0] word;
+    int way;
+    int lookups;
+
+    bring_up();
+
+    // Single-bit error in a held line, corrected on every read and on write-back
+    line = fresh_line(1, 33);
+    push(1'b1, OP_RD_SHARED, 2, line);
+    push(1'b1, OP_RD_SHARED, 3, line);
+    wait_drained(400, "a line for a single-bit error");
+    way = find(line);
+    word = stored(1, 33, way);
+    plant_bit(0, 1, way, 33, 5, !word[5]);
+    push(1'b0, OP_LOOKUP, 0, line);
+    push(1'b1, OP_RD_SHARED, 4, line);
+    push(1'b1, OP_RD_OWN, 5, fresh_line(1, 33));
+    wait_drained(400, "reads of a corrected entry");
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'h8000_ffff, 32'h0000_0300, "ECC_LOG after three corrected reads");
+    hake_fault_pkg::clear_all();
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(400, "a lookup after the fault was removed");
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'd0, "ECC_LOG after clear");
+
+    // Double-bit error in an empty way
+    plant_bit(0, 3, 2, 64, 3, 1'b1);
+    plant_bit(1, 3, 2, 64, 9, 1'b1);
+    mark_bad(3, 64, 2);
+    line = fresh_line(3, 64);
+    push(1'b1, OP_LOOKUP, 0, line);
+    push(1'b1, OP_RD_SHARED, 5, line);
+    push(1'b1, OP_LOOKUP, 0, line);
+    push(1'b1, OP_EVICT_CLEAN, 7, fresh_line(3, 64));
+    push(1'b1, OP_RD_OWN, 6, fresh_line(3, 64));
+    push(1'b1, OP_LOOKUP_INV, 0, fresh_line(3, 64));
+    lookups = 6;
+    for (int index = 0; index < WAYS; index++) begin
+      push(1'b1, OP_RD_SHARED, 8 + index % 8, fresh_line(3, 64));
+      lookups++;
+    end
+    wait_drained(4000, "requests to a set with an uncorrectable way");
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'h83ff_ffff, 32'h8000_0000 | (32'h340 << 16) | 32'(lookups), "ECC_LOG after uncorrectable reads");
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+
+    // Double-bit error in a way that holds a line: the line is lost
+    line = fresh_line(0, 16);
+    second = fresh_line(0, 16);
+    push(1'b1, OP_RD_SHARED, 1, line);
+    push(1'b1, OP_RD_SHARED, 2, second);
+    wait_drained(400, "two lines for a lost entry");
+    hake_fault_pkg::clear_all();
+    way = find(second);
+    word = stored(0, 16, way);
+    plant_bit(0, 0, way, 16, 0, !word[0]);
+    plant_bit(1, 0, way, 16, 40, !word[40]);
+    mark_bad(0, 16, way);
+    push(1'b0, OP_LOOKUP, 0, second);
+    push(1'b1, OP_RD_SHARED, 3, second);
+    push(1'b0, OP_LOOKUP, 0, line);
+    push(1'b1, OP_EVICT_DIRTY, 1, line);
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(2000, "requests after a lost entry");
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'h83ff_ffff, 32'h8000_0000 | (32'h010 << 16) | 32'd5, "ECC_LOG after a lost entry");
+    hake_fault_pkg::clear_all();
+
+    // A core reset clears the log and the sweep frees the bad ways
+    core_reset_begin();
+    wait_cycles(20);
+    core_reset_end();
+    enable_block(1'b1);
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'd0, "ECC_LOG after a core reset");
+    for (int index = 0; index < WAYS; index++) begin
+      push(1'b1, OP_RD_SHARED, index, fresh_line(3, 64));
+      push(1'b0, OP_RD_OWN, index, fresh_line(0, 16));
+    end
+    wait_drained(1000, "the swept sets");
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Random traffic on a few crowded sets, with credits, responses and senders held at random
+  task automatic test_random();
+    void'($value$plusargs("dense_sets=%d", dense_sets));
+    bring_up();
+    traffic_profile = TRAFFIC_STRESS;
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 150; phase++) begin
+      response_latency = 2 + random_below(40);
+      u_port.hold_results = random_below(100) < 25;
+      u_port.hold_snoops = random_below(100) < 25;
+      u_home.hold_requests = random_below(100) < 10;
+      wait_cycles(20 + random_below(60));
+    end
+    u_port.hold_results = 1'b0;
+    u_port.hold_snoops = 1'b0;
+    u_home.hold_requests = 1'b0;
+    traffic_on = 1'b0;
+    wait_drained(4000, "random traffic");
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    int unsigned seed;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    start();
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "conflict": test_conflict();
+      "slow_snoop": test_slow_snoop();
+      "bist": test_bist();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "ecc": test_ecc();
+      "random": test_random();
+      default: finish_run($sformatf("unknown test %s", test));
+    endcase
+  end
+
+endmodule
