@@ -278,3 +278,37 @@ Scan
 Every flip-flop is a scan flip-flop. The slice has four chains and the top
 eight of its own, each stitched by location inside its level. Clock gates take
 ``scan_en`` on their test enable.
+
+Slice port budgets
+------------------
+
+The slice is timed alone against these budgets, and the top times its side of
+each boundary against the remainder. Delays count from the mean clock arrival
+at the registers of the level, so the top tree drives the slice's ``clk`` pin
+early by the slice's own insertion delay. Every slice input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. The minimum delay is 0 on
+every port in every mode, so hold at the boundary is left to the receiving
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Delay (func, bist)
+     - Reason
+   * - ``lk_*``, ``bist_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - input, 700 ps
+     - These come from the top's issue, BIST and reset registers in the west
+       region, and reach the east slices only after the horizontal and
+       vertical channels. The slice captures them in registers next to its
+       west pins, so it needs little more than a buffer and a mux from the
+       pin.
+   * - ``cpl_*``, ``lk_credit``, ``init_done``, ``bist_fail``, ``scan_out``
+     - output, 820 ps
+     - These leave the completion and status registers at the east edge. The
+       top carries the completion to the east strip and back west to the
+       match table over the slices on M6 and M7, which are the longest wires
+       of the block.
+
+In ``shift`` the slice's ``clk`` pin carries ``scan_clk`` (10 ns), and every
+port has half the period (5 ns) each way.

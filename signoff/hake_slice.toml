@@ -18,6 +18,23 @@ sdc = ["constraints/hake_slice_bist.sdc"]
 name = "shift"
 sdc = ["constraints/hake_slice_shift.sdc"]
 
+# Slice port budgets, derived in the plan
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.820]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]

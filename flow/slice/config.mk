@@ -1,0 +1,68 @@
+# ORFS configuration of the slice partition hake_slice
+
+SLICE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+HAKE_ROOT := $(abspath $(SLICE_FLOW)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = hake_slice
+export DESIGN_NICKNAME = hake_slice
+
+# Synthesis
+# The RTL clock gate is a latch model; synthesis reads the kit's ICG in its place.
+SLICE_RTL = $(HAKE_ROOT)/rtl/hake_pkg.sv \
+            $(sort $(wildcard $(HAKE_ROOT)/rtl/hake_slice*.sv \
+                              $(HAKE_ROOT)/rtl/hake_way*.sv \
+                              $(HAKE_ROOT)/rtl/hake_secded_*.sv \
+                              $(HAKE_ROOT)/rtl/hake_victim_*.sv \
+                              $(HAKE_ROOT)/rtl/hake_init_*.sv)) \
+            $(HAKE_ROOT)/flow/common/hake_clock_gate.sv
+export VERILOG_FILES = $(SLICE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(HAKE_ROOT)/constraints/hake_slice_flow.sdc
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# RVT first gives RVT flops and clock buffers; LVT serves the critical paths
+# and no SLVT is used.
+export ASAP7_USE_VT = RVT LVT
+
+# The platform's list is extended here. DFFHQx4 has no scan twin, and the
+# platform would overwrite a plain assignment. Scan flops stay usable so that
+# repair can size them.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# Way macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# Floorplan
+# The outline is fixed so that the top can place four copies. At the first
+# synthesis the cells, scan flops and taps took about 1,240 um2 and the eight
+# ways 5,618 um2, so a 113.94 um square core starts them at 53%.
+export DIE_AREA = 0 0 116.1 116.1
+export CORE_AREA = 1.08 1.08 115.02 115.02
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
