@@ -271,11 +271,15 @@ next initialization sweep, and the result carries ``ecc_err``.
 
 Because the lost entry may have tracked the requested line, a lookup that
 misses in a set with an uncorrectable way reports every device as a possible
-holder. For ``RD_SHARED``, ``RD_OWN`` and ``LOOKUP_INV`` the result then names
-every device but the requester in ``holders``, with ``inv`` 1 and ``rsp_due``
-1, and the line is blocked until all of them have answered. A device read then
-allocates as usual, recording only the requester. For ``LOOKUP`` the result
-names all 16 devices with ``rsp_due`` 0. An evict that misses in such a set
+holder. For ``RD_SHARED`` and ``RD_OWN`` the result then names every device
+but the requester in ``holders``, and for ``LOOKUP_INV`` all 16 devices, with
+``inv`` 1 and ``rsp_due`` 1, and the line is blocked until all of them have
+answered. A device read then allocates as usual, recording only the
+requester. For ``LOOKUP`` the result names all 16 devices with ``rsp_due`` 0.
+If every way of the set holds an uncorrectable error, a device read records
+nothing and evicts nothing, so that line is no longer tracked. This is a
+known limit of the design and needs a second error in each of the set's
+ways. An evict that misses in such a set
 reports ``ecc_err`` and changes nothing. A hit is exact, since the lost entry
 cannot hold the same line as a good way, so it follows the outcome table.
 

@@ -3,7 +3,7 @@ package hake_ref_pkg;
 
   import hake_pkg::*;
 
-  localparam int WAYS = 8;
+  localparam int WAYS = hake_pkg::WAYS;
   localparam int SETS = 256;
 
   // Expected result of one request and the victim it makes
@@ -190,8 +190,13 @@ package hake_ref_pkg;
     // Miss in a set with an uncorrectable way: any device may hold the line
     if (any_bad) begin
       case (opcode)
-        OP_RD_SHARED, OP_RD_OWN, OP_LOOKUP_INV: begin
+        OP_RD_SHARED, OP_RD_OWN: begin
           result.holders = ~device;
+          result.inv = 1'b1;
+          result.rsp_due = 1'b1;
+        end
+        OP_LOOKUP_INV: begin
+          result.holders = '1;
           result.inv = 1'b1;
           result.rsp_due = 1'b1;
         end

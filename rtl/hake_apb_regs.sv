@@ -4,7 +4,7 @@
 // raise one request level and wait for the core's acknowledge, and complete
 // with pslverr on a reject or once the core is seen in reset.
 module hake_apb_regs #(
-  parameter int WAYS = 8
+  parameter int WAYS = hake_pkg::WAYS
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -5,7 +5,7 @@
 // and offers a held copy of everything that APB reads, reloaded each time the
 // APB domain has echoed the previous one.
 module hake_core_regs #(
-  parameter int WAYS = 8
+  parameter int WAYS = hake_pkg::WAYS
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

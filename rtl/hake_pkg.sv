@@ -11,6 +11,9 @@ package hake_pkg;
   localparam int DEVICES = 16;
   localparam int SLICES = 4;
 
+  // Ways per slice, chosen from the first synthesis (plan, Size)
+  localparam int WAYS = 12;
+
   // Match table
   localparam int MATCH_ENTRIES = 32;
   localparam int MATCH_INDEX_BITS = 5;

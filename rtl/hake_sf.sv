@@ -1,5 +1,5 @@
 module hake_sf #(
-  parameter int WAYS = 8
+  parameter int WAYS = hake_pkg::WAYS
 ) (
   // Core clock and reset
   input  logic         clk,

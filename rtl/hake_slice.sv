@@ -3,7 +3,7 @@
 // (E), the slice compares them, picks the hit, free or victim way and merges the update (C),
 // then writes that way and loads the completion register (O).
 module hake_slice #(
-  parameter int WAYS = 8
+  parameter int WAYS = hake_pkg::WAYS
 ) (
   // West edge
   input  logic                      clk,

@@ -109,9 +109,9 @@ module hake_slice_merge
         holders = hit_entry.presence;
       end
     end else if (ecc_miss) begin
-      if (snooping) begin
+      if (device_read) begin
         holders = ~requester;
-      end else if (plain_lookup) begin
+      end else if (!evict) begin
         holders = '1;
       end
     end

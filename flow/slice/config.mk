@@ -47,10 +47,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
 # The outline is fixed so that the top can place four copies. At the first
-# synthesis the cells, scan flops and taps took about 1,240 um2 and the eight
-# ways 5,618 um2, so a 113.94 um square core starts them at 53%.
-export DIE_AREA = 0 0 116.1 116.1
-export CORE_AREA = 1.08 1.08 115.02 115.02
+# synthesis with twelve ways the cells took about 1,490 um2 (about 1,670 with
+# scan flops and taps) and the ways 8,427 um2. The core is as wide as two rows
+# of three pairs with 14.8 um pin channels, and as tall as 53% needs.
+export DIE_AREA = 0 0 151.956 130.14
+export CORE_AREA = 1.08 1.08 150.876 129.06
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
