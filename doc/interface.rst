@@ -277,9 +277,9 @@ but the requester in ``holders``, and for ``LOOKUP_INV`` all 16 devices, with
 answered. A device read then allocates as usual, recording only the
 requester. For ``LOOKUP`` the result names all 16 devices with ``rsp_due`` 0.
 If every way of the set holds an uncorrectable error, a device read records
-nothing and evicts nothing, so that line is no longer tracked. This is a
-known limit of the design and needs a second error in each of the set's
-ways. An evict that misses in such a set
+nothing and evicts nothing. The filter stays safe, because every later miss in
+that set again names every other device, but each such miss costs a snoop of
+all devices until the next initialization sweep. An evict that misses in such a set
 reports ``ecc_err`` and changes nothing. A hit is exact, since the lost entry
 cannot hold the same line as a good way, so it follows the outcome table.
 
@@ -307,7 +307,9 @@ Snoops
 
 A snoop leaves only after every result that entered the result queue before
 it, or in the same cycle, has left. The port logic sends the GO of a result to
-its device before it forwards any later snoop to that device.
+its device before it forwards any later snoop to that device, whether the
+snoop is a victim snoop from ``snp`` or one that the port logic sends for the
+``holders`` of a later result.
 
 Snoop responses
 ---------------
@@ -332,7 +334,8 @@ Snoop responses
      - 0
 
 Each device named in a snoop or in a result with ``rsp_due`` returns exactly
-one response. A response that matches no outstanding holder is dropped and
+one response. A device must answer a snoop even while its own requests wait
+in Hake-SF, since a waiting request can be held by exactly that line. A response that matches no outstanding holder is dropped and
 sets ``PROTO_ERR.unexpected_rsp``.
 
 Credits
