@@ -23,6 +23,7 @@ bench-top:
 -include flow/slice.mk
 -include flow/top.mk
 -include flow/ci.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,9 +38,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
      - in, out
-     - scan chains (8 of the top, 4 of each slice)
+     - scan chains (12 of the top on bits 11:0, then 4 of each slice,
+       slice ``s`` on bits ``12+4s`` to ``15+4s``)
 
 All functional inputs are sampled and all functional outputs are driven by
 flip-flops on the rising edge of their own clock. While a valid signal is low

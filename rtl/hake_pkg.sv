@@ -21,7 +21,7 @@ package hake_pkg;
 
   // Scan chains
   localparam int SLICE_CHAINS = 4;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 12;
   localparam int ALL_CHAINS = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // Opcodes

@@ -40,8 +40,8 @@ module hake_sf #(
   input  logic         scan_clk,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out
+  input  logic [hake_pkg::ALL_CHAINS-1:0] scan_in,
+  output logic [hake_pkg::ALL_CHAINS-1:0] scan_out
 );
 
   import hake_pkg::*;
@@ -367,7 +367,7 @@ module hake_sf #(
     .bist_addr(bist_addr),
     .bist_clear(bist_clear),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
+    .scan_in(scan_in[TOP_CHAINS + 0 +: 4]),
     .cpl_valid(cpl_valid[0]),
     .cpl_mid(cpl_mid[0]),
     .cpl_rtag(cpl_rtag[0]),
@@ -386,7 +386,7 @@ module hake_sf #(
     .lk_credit(lk_credit[0]),
     .init_done(init_done[0]),
     .bist_fail(slice_bist_fail[0]),
-    .scan_out(scan_out[11:8])
+    .scan_out(scan_out[TOP_CHAINS + 0 +: 4])
   );
 
   hake_slice u_slice_1 (
@@ -408,7 +408,7 @@ module hake_sf #(
     .bist_addr(bist_addr),
     .bist_clear(bist_clear),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
+    .scan_in(scan_in[TOP_CHAINS + 4 +: 4]),
     .cpl_valid(cpl_valid[1]),
     .cpl_mid(cpl_mid[1]),
     .cpl_rtag(cpl_rtag[1]),
@@ -427,7 +427,7 @@ module hake_sf #(
     .lk_credit(lk_credit[1]),
     .init_done(init_done[1]),
     .bist_fail(slice_bist_fail[1]),
-    .scan_out(scan_out[15:12])
+    .scan_out(scan_out[TOP_CHAINS + 4 +: 4])
   );
 
   hake_slice u_slice_2 (
@@ -449,7 +449,7 @@ module hake_sf #(
     .bist_addr(bist_addr),
     .bist_clear(bist_clear),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
+    .scan_in(scan_in[TOP_CHAINS + 8 +: 4]),
     .cpl_valid(cpl_valid[2]),
     .cpl_mid(cpl_mid[2]),
     .cpl_rtag(cpl_rtag[2]),
@@ -468,7 +468,7 @@ module hake_sf #(
     .lk_credit(lk_credit[2]),
     .init_done(init_done[2]),
     .bist_fail(slice_bist_fail[2]),
-    .scan_out(scan_out[19:16])
+    .scan_out(scan_out[TOP_CHAINS + 8 +: 4])
   );
 
   hake_slice u_slice_3 (
@@ -490,7 +490,7 @@ module hake_sf #(
     .bist_addr(bist_addr),
     .bist_clear(bist_clear),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
+    .scan_in(scan_in[TOP_CHAINS + 12 +: 4]),
     .cpl_valid(cpl_valid[3]),
     .cpl_mid(cpl_mid[3]),
     .cpl_rtag(cpl_rtag[3]),
@@ -509,7 +509,7 @@ module hake_sf #(
     .lk_credit(lk_credit[3]),
     .init_done(init_done[3]),
     .bist_fail(slice_bist_fail[3]),
-    .scan_out(scan_out[23:20])
+    .scan_out(scan_out[TOP_CHAINS + 12 +: 4])
   );
 
   // East strip

@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that decided something. Times and slacks at SS with 35 ps
+setup uncertainty and 5 % derates (10 % on the typical-only SRAM views);
+placement figures use placement parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice, ``WAYS`` = 8
+     - 9275696
+     - ``hake_slice``
+     - detailed placement
+     - +74.7
+     - 0
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 12,982 core
+     - `First synthesis and the choice of WAYS <size_choice.rst>`_
+   * - slice, ``WAYS`` = 12
+     - cb81ab6
+     - ``hake_slice``
+     - detailed placement
+     - +50.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,171 core
+     - `First synthesis and the choice of WAYS <size_choice.rst>`_
