@@ -89,6 +89,7 @@
       "+test=workload",
       "+test=latency",
       "+test=conflict",
+      "+test=completions",
       "+test=slow_snoop",
       "+test=bist",
       "+test=core_reset",

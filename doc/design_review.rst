@@ -39,10 +39,12 @@ are named by their plusargs (``test=...``).
      - way assertion, ``test=conflict`` (lookups three cycles apart),
        ``test=latency``
    * - R4
-     - Up to four completions arrive in one cycle.
+     - Several completions arrive in one cycle. An exhaustive search of the
+       slot rule with the slice credits shows that at most three slices can
+       complete together, but the units take four, as the plan asked.
      - medium
      - The east strip and the match table take four completions a cycle.
-     - ``test=completions``
+     - ``test=completions`` (three slices in one cycle, every rotation)
    * - R5
      - A victim snoop overtook the result that allocated the line.
      - medium

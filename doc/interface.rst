@@ -430,8 +430,9 @@ queue after reset. Across the two queues the order is otherwise free.
      - executed in turn order (free from the senders' view)
    * - A request to a line blocked by outstanding snoop responses
      - waits at its queue head, the other queue continues
-   * - Four slices completing in one cycle
-     - all four results queued in one cycle, slice 0 first
+   * - Several slices completing in one cycle
+     - all their results queued in that cycle, lowest slice first (the slot
+       rule and the slice credits allow at most three at once)
    * - Results of different slices
      - order free
    * - Results of one slice

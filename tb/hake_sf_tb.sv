@@ -194,9 +194,29 @@ module hake_sf_tb;
   int backlog_limit = 512;
   int unsigned tag_counter = 0;
 
+  // Tags spread over all 36 bits, so every tag and key bit is driven both ways
+  longint unsigned tag_salt = 0;
+
+  function automatic logic [TAG_BITS-1:0] scramble(longint unsigned value);
+    longint unsigned mixed;
+    mixed = value + tag_salt + 64'h9e37_79b9_7f4a_7c15;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94d0_49bb_1331_11eb;
+    mixed = mixed ^ (mixed >> 31);
+    return mixed[TAG_BITS-1:0];
+  endfunction
+
   function automatic logic [LINE_BITS-1:0] fresh_line(int slice, int set);
     tag_counter++;
-    return line_at(slice, set, 36'h7_1c00_0000 + TAG_BITS'(tag_counter));
+    return line_at(slice, set, scramble(64'h1_0000_0000 + longint'(tag_counter)));
+  endfunction
+
+  // A fresh line whose 12-bit match key is given
+  function automatic logic [LINE_BITS-1:0] keyed_line(int slice, int set, logic [11:0] key);
+    logic [TAG_BITS-1:0] tag;
+    tag_counter++;
+    tag = scramble(64'h1_0000_0000 + longint'(tag_counter));
+    return line_at(slice, set, {tag[TAG_BITS-1:12], key});
   endfunction
 
   // 16 lines on each of the 1024 indices
@@ -215,7 +235,7 @@ module hake_sf_tb;
     int set;
     slot = int'(number % dense_sets);
     set = 17 + 29 * (slot / SLICES);
-    return line_at(slot % SLICES, set % SETS, 36'h3_1400_0000 + TAG_BITS'(number / dense_sets));
+    return line_at(slot % SLICES, set % SETS, scramble(longint'(number / dense_sets)));
   endfunction
 
   function automatic void push(logic src, logic [3:0] opcode, int cache_id, logic [LINE_BITS-1:0] line);
@@ -257,6 +277,12 @@ module hake_sf_tb;
     else if (pick < 94) opcode = OP_LOOKUP_INV;
     else opcode = reserved_codes[random_below(10)];
     cache_id = (src || opcode inside {OP_RD_SHARED, OP_RD_OWN, OP_EVICT_CLEAN, OP_EVICT_DIRTY}) ? random_below(16) : 0;
+
+    // Now and then a request to a recent victim, which meets the victim's own match entry
+    if (victim_lines.size() > 0 && random_below(100) < 15) begin
+      push(src, opcode, cache_id, victim_lines.pop_front());
+      return;
+    end
     push(src, opcode, cache_id, dense_line(random_below(dense_sets * dense_lines)));
   endfunction
 
@@ -949,8 +975,14 @@ module hake_sf_tb;
     reg_write(ADDR_CTRL, 32'd1, 1'b0, "CTRL.enable when enabled");
     access_ns = $realtime - access_start;
     enabled = 1'b1;
-    for (int turn = 0; turn < 12; turn++) begin
-      offset = turn * (access_ns + 10.0) / 11.0;
+    // The second half of the turns uses resets of 2 to 7 cycles, which end before the
+    // APB side can see them. They fall in the access phase, from 10 ns into the access,
+    // where the request level may still be high when the core restarts. Each offset is
+    // taken by both writes.
+    for (int turn = 0; turn < 24; turn++) begin
+      int pulse;
+      pulse = turn < 12 ? 0 : 2 + turn % 6;
+      offset = turn < 12 ? turn * (access_ns + 10.0) / 11.0 : 10.0 + 3.5 * ((turn - 12) / 2);
       fork
         begin
           if (enabled) u_apb.access(1'b1, ADDR_CTRL, 32'd1, 1'b0, 1'b0, unused, error, completed);
@@ -960,16 +992,25 @@ module hake_sf_tb;
           @(posedge psel);
           #(offset);
           core_reset_begin();
+          if (pulse > 0) begin
+            wait_cycles(pulse);
+            core_reset_end();
+          end
         end
       join
       if (!completed) finish_run($sformatf("APB write left waiting by a core reset %0.1f ns into the access", offset));
-      $display("%s with rst_n falling %0.1f ns into a %0.1f ns access: pslverr %0d", enabled ? "CTRL.enable" : "BIST_CTRL.start", offset, access_ns, error);
-      wait_cycles(100);
-      expect_reg(ADDR_STATUS, 32'd1 << STATUS_CORE_IN_RESET, 32'd1 << STATUS_CORE_IN_RESET, "STATUS.core_in_reset in reset");
-      core_reset_end();
+      if (pulse > 0) begin
+        $display("%s with a %0d-cycle rst_n pulse %0.1f ns into a %0.1f ns access: pslverr %0d", enabled ? "CTRL.enable" : "BIST_CTRL.start", pulse, offset, access_ns, error);
+      end else begin
+        $display("%s with rst_n falling %0.1f ns into a %0.1f ns access: pslverr %0d", enabled ? "CTRL.enable" : "BIST_CTRL.start", offset, access_ns, error);
+        wait_cycles(100);
+        expect_reg(ADDR_STATUS, 32'd1 << STATUS_CORE_IN_RESET, 32'd1 << STATUS_CORE_IN_RESET, "STATUS.core_in_reset in reset");
+        core_reset_end();
+      end
       wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
-      wait_status(STATUS_BIST_BUSY, 1'b0, 40, "bist_busy");
-      expect_reg(ADDR_STATUS, 32'd1 << STATUS_ENABLED, 32'd0, "STATUS.enabled after a core reset");
+      wait_cycles(200);
+      expect_reg(ADDR_STATUS, (32'd1 << STATUS_ENABLED) | (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE), 32'd0,
+                 "STATUS enabled, bist_busy and bist_done after a core reset under an APB write");
       enabled = (turn % 2 == 1);
       if (enabled) begin
         enable_block(1'b1);
@@ -1132,7 +1173,8 @@ module hake_sf_tb;
     push(1'b1, OP_EVICT_CLEAN, 7, fresh_line(3, 64));
     push(1'b1, OP_RD_OWN, 6, fresh_line(3, 64));
     push(1'b1, OP_LOOKUP_INV, 0, fresh_line(3, 64));
-    lookups = 6;
+    push(1'b1, OP_LOOKUP_INV, 9, fresh_line(3, 64));
+    lookups = 7;
     for (int index = 0; index < WAYS; index++) begin
       push(1'b1, OP_RD_SHARED, 8 + index % 8, fresh_line(3, 64));
       lookups++;
@@ -1176,13 +1218,414 @@ module hake_sf_tb;
     end
     wait_drained(1000, "the swept sets");
     check_logs_clear();
+
+    check_corrected_holders();
+    check_ecc_counters();
     finish_run("");
   endtask
 
-  // Random traffic on a few crowded sets, with credits, responses and senders held at random
+  // Single-bit errors in presence bits, one that adds a holder and one that hides one.
+  // The victim is the way with the fewest holders after correction.
+  task automatic check_corrected_holders();
+    logic [LINE_BITS-1:0] line;
+    logic [DEVICES-1:0] presence;
+    int extra;
+    int hidden;
+
+    for (int way = 0; way < WAYS; way++) begin
+      line = fresh_line(2, 90);
+      push(1'b1, OP_RD_SHARED, way, line);
+      if (way != 4) push(1'b1, OP_RD_SHARED, way + 4, line);
+    end
+    wait_drained(1000, "a full set with one single holder");
+    presence = entry_presence[2][90][4];
+    extra = 0;
+    while (presence[extra]) extra++;
+    presence = entry_presence[2][90][7];
+    hidden = 0;
+    while (!presence[hidden]) hidden++;
+    plant_bit(0, 2, 4, 90, 36 + extra, 1'b1);
+    plant_bit(1, 2, 7, 90, 36 + hidden, 1'b0);
+    line = fresh_line(2, 90);
+    push(1'b1, OP_RD_OWN, 13, line);
+    wait_drained(1000, "a victim chosen on corrected holders");
+    if (find(line) != 4) fail($sformatf("the line went to way %0d, expected way 4", find(line)));
+    hake_fault_pkg::clear_all();
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+    check_logs_clear();
+  endtask
+
+  // Lookups on distinct sets, one every spacing cycles
+  bit stream_done;
+
+  task automatic stream_lookups(int total, int spacing);
+    stream_done = 1'b0;
+    for (int index = 0; index < total; index++) begin
+      @(negedge clk);
+      push(1'b0, OP_LOOKUP, 0, line_at(index % SLICES, 128 + (index / SLICES) % 128, scramble(longint'(index))));
+      if (spacing > 1) wait_cycles(spacing - 1);
+    end
+    stream_done = 1'b1;
+  endtask
+
+  // Events counted in the log between two times, saturated as the log counts them
+  function automatic int events_between(bit uncorrectable, realtime from, realtime upto);
+    int count;
+    count = 0;
+    if (uncorrectable) begin
+      foreach (error_times[i]) if (error_times[i] > from && error_times[i] <= upto) count++;
+    end else begin
+      foreach (result_times[i]) if (result_times[i] > from && result_times[i] <= upto) count++;
+    end
+    return count > 255 ? 255 : count;
+  endfunction
+
+  // Reads ECC_LOG while the stream runs. Each count must lie between the core's count
+  // 10 pclk cycles before the read data was registered and the count at that edge.
+  task automatic follow_ecc_log(bit uncorrectable, realtime counted_from, output int reads);
+    logic [31:0] data;
+    realtime registered;
+    int low;
+    int high;
+    int count;
+    reads = 0;
+    while (!stream_done || outstanding.num() != 0) begin
+      reg_read(ADDR_ECC_LOG, data, 1'b0, "ECC_LOG while events arrive");
+      registered = $realtime - 15.0;
+      count = uncorrectable ? int'(data[7:0]) : int'(data[15:8]);
+      low = events_between(uncorrectable, counted_from, registered - 100.0);
+      high = events_between(uncorrectable, counted_from, registered);
+      if (count < low || count > high) begin
+        fail($sformatf("ECC_LOG %s count %0d, while the core counted from %0d to %0d in the 10 pclk cycles before the read", uncorrectable ? "uncorrectable" : "corrected", count, low, high));
+      end
+      reads++;
+    end
+  endtask
+
+  task automatic check_ecc_counters();
+    realtime counted_from;
+    realtime clear_start;
+    realtime clear_end;
+    logic [31:0] data;
+    int reads;
+    int low;
+    int high;
+
+    // Corrected errors on every read of the last way, beyond saturation. Bit 57 is a
+    // check bit, which is 0 in the empty entries that the stream reads.
+    hake_fault_pkg::plant(0, $sformatf("g_way[%0d]", WAYS - 1), -1, 57, 1'b1);
+    record_results = 1'b1;
+    result_times.delete();
+    error_times.delete();
+    counted_from = $realtime;
+    fork
+      stream_lookups(400, 3);
+      follow_ecc_log(1'b0, counted_from, reads);
+    join
+    wait_drained(400, "corrected reads");
+    wait_cycles(120);
+    $display("ECC_LOG read %0d times while %0d corrected reads were counted", reads, result_times.size());
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'h0000_ff00, "ECC_LOG after 400 corrected reads");
+
+    // A clear in the middle of one event a cycle. Events whose results leave after the
+    // write has completed must be counted, and none from before the write started.
+    result_times.delete();
+    latency_peak = 0;
+    fork
+      stream_lookups(300, 1);
+      begin
+        wait_cycles(100);
+        clear_start = $realtime;
+        reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear while events arrive");
+        clear_end = $realtime - 5.0;
+      end
+    join
+    wait_drained(400, "reads around a clear");
+    wait_cycles(120);
+    if (latency_peak != 10) fail($sformatf("reads around the clear took up to %0d cycles, so their results do not mark the counted cycle", latency_peak));
+    reg_read(ADDR_ECC_LOG, data, 1'b0, "ECC_LOG after a clear");
+    low = events_between(1'b0, clear_end, $realtime);
+    high = events_between(1'b0, clear_start, $realtime);
+    $display("ECC_LOG corrected count %0d after a clear, %0d to %0d expected", data[15:8], low, high);
+    if (int'(data[15:8]) < low || int'(data[15:8]) > high || data[7:0] != 0 || data[31] != 0) begin
+      fail($sformatf("ECC_LOG %h after a clear in a stream of corrected reads, corrected count expected from %0d to %0d", data, low, high));
+    end
+
+    // Uncorrectable errors on every read of the last way: the first index is kept
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+    wait_cycles(150);
+    hake_fault_pkg::plant(0, $sformatf("g_way[%0d]", WAYS - 1), -1, 3, 1'b1);
+    hake_fault_pkg::plant(1, $sformatf("g_way[%0d]", WAYS - 1), -1, 9, 1'b1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int set = 0; set < SETS; set++) mark_bad(slice, set, WAYS - 1);
+    end
+    error_times.delete();
+    counted_from = $realtime;
+    fork
+      stream_lookups(300, 2);
+      follow_ecc_log(1'b1, counted_from, reads);
+    join
+    wait_drained(400, "uncorrectable reads");
+    wait_cycles(120);
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'h8000_0000 | (32'h080 << 16) | 32'h0000_00ff, "ECC_LOG after 300 uncorrectable reads");
+    record_results = 1'b0;
+    hake_fault_pkg::clear_all();
+
+    // The sweep after a core reset frees the last way again
+    core_reset_begin();
+    wait_cycles(20);
+    core_reset_end();
+    enable_block(1'b1);
+    for (int index = 0; index < 2 * WAYS; index++) push(1'b1, OP_RD_SHARED, index % 16, fresh_line(index % SLICES, 128));
+    wait_drained(1000, "reads after the uncorrectable way");
+    check_logs_clear();
+  endtask
+
+  // Read cycles of lookups from their issue cycles, by the slot rule of the slice: a
+  // lookup reads two cycles after issue at the earliest, after the lookups ahead of it in
+  // its slice, and never one or three cycles after another read of that slice
+  function automatic void slot_reads(input longint issued [$], input int targets [$], output longint reads [$]);
+    longint read;
+    reads.delete();
+    foreach (issued[index]) begin
+      read = issued[index] + 2;
+      for (int earlier = 0; earlier < index; earlier++) begin
+        if (targets[earlier] == targets[index] && reads[earlier] >= read) read = reads[earlier] + 1;
+      end
+      for (int earlier = 0; earlier < index; earlier++) begin
+        if (targets[earlier] == targets[index] && (reads[earlier] == read - 1 || reads[earlier] == read - 3)) begin
+          read++;
+          earlier = -1;
+        end
+      end
+      reads.push_back(read);
+    end
+  endfunction
+
+  // Three slices completing in one cycle (R4). Four cannot: a slice holds at most four
+  // lookups, reads every second cycle while it has them, and only one lookup issues per
+  // cycle, so a fourth slice cannot be brought to read in the same cycle. Lookups to
+  // slices a, a, a, a, b, b, c issued in consecutive cycles read together at the 4th, 6th
+  // and 7th. The issue cycles are taken from the dreq credits, which follow each issue by
+  // a fixed delay once the initial credits are back.
+  task automatic check_aligned_completions();
+    logic [LINE_BITS-1:0] lines [$];
+    int targets [$];
+    longint issued [$];
+    longint reads [$];
+    longint left [3];
+    int aligned [3];
+    int order [3];
+
+    for (int turn = 0; turn < SLICES; turn++) begin
+      lines.delete();
+      targets.delete();
+      for (int index = 0; index < 7; index++) begin
+        targets.push_back((turn + (index < 4 ? 0 : index < 6 ? 1 : 3)) % SLICES);
+        lines.push_back(fresh_line(targets[index], 60 + 8 * turn + index));
+      end
+      aligned = '{3, 5, 6};
+      u_home.device_credit_cycles.delete();
+      u_home.record_credits = 1'b1;
+      @(negedge clk);
+      for (int index = 0; index < 7; index++) push(1'b1, OP_LOOKUP, 0, lines[index]);
+      wait_drained(400, "lookups aligned on one read cycle");
+      u_home.record_credits = 1'b0;
+      if (u_home.device_credit_cycles.size() != 7) begin
+        fail($sformatf("%0d dreq credits for 7 aligned lookups", u_home.device_credit_cycles.size()));
+        continue;
+      end
+      issued.delete();
+      foreach (u_home.device_credit_cycles[index]) issued.push_back(u_home.device_credit_cycles[index] - 2);
+      slot_reads(issued, targets, reads);
+      for (int index = 1; index < 7; index++) begin
+        if (issued[index] != issued[index - 1] + 1) fail($sformatf("aligned lookup %0d issued %0d cycles after the one before", index, issued[index] - issued[index - 1]));
+      end
+      if (reads[aligned[0]] != reads[aligned[1]] || reads[aligned[0]] != reads[aligned[2]]) begin
+        fail($sformatf("lookups to slices %0d, %0d and %0d read in cycles %0d, %0d and %0d, not together", targets[aligned[0]], targets[aligned[1]], targets[aligned[2]],
+                       reads[aligned[0]] - issued[0], reads[aligned[1]] - issued[0], reads[aligned[2]] - issued[0]));
+      end
+
+      // Their results leave one a cycle, lowest slice first
+      for (int rank = 0; rank < 3; rank++) order[rank] = aligned[rank];
+      order.sort() with (targets[item]);
+      for (int rank = 0; rank < 3; rank++) left[rank] = line_result[longint'(lines[order[rank]])];
+      $display("slices %0d, %0d and %0d read %0d cycles after the first issue, results left in cycles %0d, %0d and %0d",
+               targets[order[0]], targets[order[1]], targets[order[2]], reads[aligned[0]] - issued[0], left[0], left[1], left[2]);
+      if (left[1] != left[0] + 1 || left[2] != left[1] + 1) fail("results of one read cycle did not leave one a cycle in slice order");
+    end
+  endtask
+
+  // Every way as the victim, counting down and then up, so that each is picked both
+  // below the rotating pointer (first of the fewest) and at it (first after the pointer)
+  task automatic sweep_victims(int slice, int set);
+    logic [LINE_BITS-1:0] line;
+    int way;
+    int holder;
+
+    for (int index = 0; index < WAYS; index++) begin
+      line = fresh_line(slice, set);
+      push(1'b1, OP_RD_SHARED, index % 16, line);
+      push(1'b1, OP_RD_SHARED, (index + 7) % 16, line);
+    end
+    wait_drained(1000, "a set with two holders a way");
+    for (int step = 0; step < 2 * WAYS; step++) begin
+      way = step < WAYS ? WAYS - 1 - step : step - WAYS;
+      holder = 0;
+      while (!entry_presence[slice][set][way][holder]) holder++;
+      push(1'b1, OP_EVICT_CLEAN, holder, line_at(slice, set, entry_tag[slice][set][way]));
+      wait_drained(400, "one holder dropped");
+      line = fresh_line(slice, set);
+      push(1'b1, OP_RD_SHARED, (step + 3) % 16, line);
+      push(1'b1, OP_RD_SHARED, (step + 9) % 16, line);
+      wait_drained(400, "a victim of fewest holders");
+      if (find(line) != way) fail($sformatf("slice %0d set %0d: way %0d had the fewest holders, but the new line went to way %0d", slice, set, way, find(line)));
+    end
+  endtask
+
+  // Holder counts ranked by evictions. The ways first hold 1 to WAYS devices, each a run
+  // from a different start, and each new line takes all 16, so the remaining counts pick
+  // every victim in turn. Then each way drops a different number of devices from 16 and
+  // the ranking runs again, so partial counts of every group are compared too.
+  task automatic rank_victims(int slice, int set);
+    logic [LINE_BITS-1:0] line;
+
+    for (int way = 0; way < WAYS; way++) begin
+      line = fresh_line(slice, set);
+      for (int holder = 0; holder <= way; holder++) push(1'b1, OP_RD_SHARED, (4 * way + holder) % 16, line);
+    end
+    wait_drained(2000, "a set of rising holder counts");
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < WAYS; step++) begin
+        line = fresh_line(slice, set);
+        for (int device = 0; device < 16; device++) push(1'b1, OP_RD_SHARED, (device + step) % 16, line);
+        wait_drained(2000, "a victim of the lowest holder count");
+      end
+      if (round == 1) break;
+      for (int way = 0; way < WAYS; way++) begin
+        line = line_at(slice, set, entry_tag[slice][set][way]);
+        for (int holder = 0; holder < way + 1; holder++) push(1'b1, OP_EVICT_CLEAN, (3 * way + holder) % 16, line);
+      end
+      wait_drained(2000, "a set of falling holder counts");
+    end
+  endtask
+
+  // Victim snoops held behind queued results, on every match index. Waiting LOOKUP_INVs
+  // hold the low entries and lookups in flight the next ones, so the evicting read takes
+  // a chosen entry. A request to the victim line then waits for the victim's holders.
+  // Both passes use one match key for every line of the victim set, all ones and then
+  // all zeros, so each stored key bit is seen both ways.
+  task automatic check_victim_marks();
+    logic [LINE_BITS-1:0] fillers [$];
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] victim;
+    logic [11:0] key;
+    logic [MATCH_ENTRIES-1:0] covered;
+    int waiting;
+    int ahead;
+    int victim_set;
+    int waited;
+
+    // One result credit left in the loop, so that a single result uses it up
+    u_port.return_result_credits = 1'b0;
+    for (int index = 0; index < 7; index++) push(1'b0, OP_LOOKUP, 0, fresh_line(index % SLICES, 240));
+    wait_drained(400, "result credits taken out of the loop");
+    u_port.return_result_credits = 1'b1;
+    keep_victims = 1'b1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      key = pass == 0 ? 12'hfff : 12'h000;
+      victim_set = 230 + pass;
+      covered = '0;
+      for (int index = 0; index < WAYS; index++) push(1'b1, OP_RD_SHARED, index % 16, keyed_line(pass, victim_set, key));
+      wait_drained(1000, "a full set of one key");
+
+      for (int target = 0; target < MATCH_ENTRIES; target++) begin
+        waiting = target == 0 ? 0 : target <= PENDING_CAP ? target - 1 : PENDING_CAP - 1;
+        ahead = target == 0 ? 0 : target - 1 - waiting;
+
+        // Waiting entries: LOOKUP_INV of lines with one holder
+        fillers.delete();
+        for (int index = 0; index < waiting; index++) begin
+          fillers.push_back(fresh_line(index % SLICES, 20 + index / SLICES));
+          push(1'b1, OP_RD_SHARED, 3, fillers[index]);
+        end
+        wait_drained(1000, "lines for waiting entries");
+
+        // The table takes the lowest free entry, chosen one allocation ahead. A lookup
+        // allocated while all are free leaves entry 0 as the next one unless it took
+        // entry 0 itself, and a second lookup then takes entry 1.
+        for (int primer = 0; primer < 2; primer++) begin
+          line = fresh_line(3, 250);
+          push(1'b0, OP_LOOKUP, 0, line);
+          wait_drained(400, "a lookup that sets the next match index");
+          if ((line_mid[longint'(line)] == 0) == (target == 0)) break;
+        end
+        response_latency = 200;
+        @(negedge clk);
+        foreach (fillers[index]) push(1'b0, OP_LOOKUP_INV, 0, fillers[index]);
+        waited = 0;
+        while ((host_backlog.size() != 0 || outstanding.num() != 0) && waited < 400) begin
+          @(negedge clk);
+          waited++;
+        end
+
+        // A lookup that takes the last result credit, lookups in flight, then the eviction
+        u_port.hold_results = 1'b1;
+        @(negedge clk);
+        push(1'b1, OP_LOOKUP, 0, fresh_line((pass + 1) % SLICES, 40));
+        for (int index = 0; index < ahead; index++) push(1'b1, OP_LOOKUP, 0, fresh_line((pass + 1 + index) % SLICES, 41 + index / SLICES));
+        line = keyed_line(pass, victim_set, key);
+        push(1'b1, OP_RD_SHARED, 5, line);
+        wait_cycles(40);
+        u_port.hold_results = 1'b0;
+
+        waited = 0;
+        while ((device_backlog.size() != 0 || outstanding.num() != 0 || expected_snoops.size() != 0) && waited < 150) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (expected_snoops.size() != 0) begin
+          finish_run($sformatf("victim snoop of match index %0d still waiting 150 cycles after res_credit was given again", line_mid[longint'(line)]));
+        end
+        if (line_mid.exists(longint'(line))) covered[line_mid[longint'(line)]] = 1'b1;
+
+        // The victim line stays blocked until its holders answer
+        if (victim_lines.size() != 0) begin
+          victim = victim_lines.pop_back();
+          push(1'b0, OP_LOOKUP, 0, victim);
+          push(1'b1, OP_RD_SHARED, 9, victim);
+        end
+        victim_lines.delete();
+        wait_drained(2000, "a victim with its line requested");
+      end
+      $display("victim snoops behind queued results checked on match indexes %h (key %h)", covered, key);
+      if (covered != '1) $display("note: the evicting reads did not reach every match index, so some marks went unchecked");
+    end
+    keep_victims = 1'b0;
+    response_latency = 16;
+  endtask
+
+  task automatic test_completions();
+    bring_up();
+    check_aligned_completions();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sweep_victims(slice, 140 + slice);
+      rank_victims(slice, 150 + slice);
+    end
+    check_victim_marks();
+    check_logs_clear();
+    finish_run("");
+  endtask
+
+  // Random traffic on a few crowded sets, with credits, responses and senders held at random.
+  // Every 25 phases the traffic stops and must drain, so a snoop or response that is only
+  // released by later traffic shows up as a hang.
   task automatic test_random();
     void'($value$plusargs("dense_sets=%d", dense_sets));
+    dense_lines = WAYS + 6;
     bring_up();
+    keep_victims = 1'b1;
     traffic_profile = TRAFFIC_STRESS;
     traffic_on = 1'b1;
     for (int phase = 0; phase < 150; phase++) begin
@@ -1191,6 +1634,14 @@ module hake_sf_tb;
       u_port.hold_snoops = random_below(100) < 25;
       u_home.hold_requests = random_below(100) < 10;
       wait_cycles(20 + random_below(60));
+      if (phase % 25 == 24) begin
+        traffic_on = 1'b0;
+        u_port.hold_results = 1'b0;
+        u_port.hold_snoops = 1'b0;
+        u_home.hold_requests = 1'b0;
+        wait_drained(2000, "a pause in random traffic");
+        traffic_on = 1'b1;
+      end
     end
     u_port.hold_results = 1'b0;
     u_port.hold_snoops = 1'b0;
@@ -1210,6 +1661,7 @@ module hake_sf_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
+    tag_salt = longint'(seed) * 64'h5851_f42d_4c95_7f2d;
     start();
     case (test)
       "workload": test_workload();
@@ -1221,6 +1673,7 @@ module hake_sf_tb;
       "apb_reset": test_apb_reset();
       "ecc": test_ecc();
       "random": test_random();
+      "completions": test_completions();
       default: finish_run($sformatf("unknown test %s", test));
     endcase
   end

@@ -88,6 +88,16 @@ package hake_tb_check;
 
   snoop_t expected_snoops [$];
 
+  // Victim lines that later requests chase, and the match index of each line's last result
+  bit keep_victims = 1'b0;
+  logic [LINE_BITS-1:0] victim_lines [$];
+  int line_mid [longint];
+
+  // Result times, kept while a test follows the ECC counters
+  bit record_results = 1'b0;
+  realtime result_times [$];
+  realtime error_times [$];
+
   // Counts
   longint results_seen = 0;
   longint results_by_src [2] = '{0, 0};
@@ -97,6 +107,7 @@ package hake_tb_check;
   longint rsp_due_results = 0;
   longint ecc_results = 0;
   int last_latency = 0;
+  int latency_peak = 0;
   int last_slice = 0;
 
   function automatic void init_tags();
@@ -138,6 +149,8 @@ package hake_tb_check;
     host_backlog.delete();
     device_backlog.delete();
     line_result.delete();
+    line_mid.delete();
+    victim_lines.delete();
     clear_waits();
     clear();
   endfunction
@@ -234,6 +247,7 @@ package hake_tb_check;
     results_seen++;
     results_by_src[entry.src]++;
     last_latency = int'(seen - entry.sent);
+    if (last_latency > latency_peak) latency_peak = last_latency;
 
     // One queue and one slice: results in issue order
     stream = int'(entry.src) * SLICES + slice_of(line);
@@ -256,6 +270,11 @@ package hake_tb_check;
     end
     if (expected.rsp_due) rsp_due_results++;
     if (expected.ecc_err) ecc_results++;
+    line_mid[longint'(line)] = int'(mid);
+    if (record_results) begin
+      result_times.push_back($realtime);
+      if (expected.ecc_err) error_times.push_back($realtime);
+    end
 
     // A match index that is waiting cannot be handed out again
     if (expected.rsp_due || expected.victim) begin
@@ -279,6 +298,7 @@ package hake_tb_check;
       expected_snoops.push_back(snoop);
       victims_made++;
       add_wait(expected.victim_line, mid, $countones(expected.victim_holders));
+      if (keep_victims && victim_lines.size() < 64) victim_lines.push_back(expected.victim_line);
     end
   endfunction
 

@@ -23,6 +23,11 @@ module hake_tb_home_agent (
   longint first_credit = -1;
   longint first_send = -1;
 
+  // Cycles of dreq credits, which follow each device-queue issue by a fixed delay once
+  // the initial credits have been returned
+  bit record_credits = 1'b0;
+  longint device_credit_cycles [$];
+
   initial begin
     hreq_valid = 1'b0;
     hreq_data = '0;
@@ -55,6 +60,7 @@ module hake_tb_home_agent (
       host_now = host_credits + int'(hreq_credit);
       device_now = device_credits + int'(dreq_credit);
       if (hreq_credit && first_credit < 0) first_credit = cycle;
+      if (dreq_credit && record_credits) device_credit_cycles.push_back(cycle);
 
       hreq_valid <= 1'b0;
       hreq_data <= '0;
