@@ -558,6 +558,248 @@ module hake_sf_tb;
     finish_run("");
   endtask
 
+  // Results and answers of directed cases
+  task automatic start_log();
+    result_log.delete();
+    response_log.delete();
+    keep_log = 1'b1;
+  endtask
+
+  function automatic int logged_result(logic src, logic [3:0] opcode, int cache_id, logic [LINE_BITS-1:0] line);
+    foreach (result_log[index]) begin
+      if (result_log[index].src == src && result_log[index].word[63:60] == opcode && result_log[index].word[59:56] == cache_id[CACHE_ID_BITS-1:0]
+          && result_log[index].word[LINE_BITS-1:0] == line) return index;
+    end
+    return -1;
+  endfunction
+
+  // The result of one request, held to the outcome the case expects. Gives its cycle, or -1.
+  function automatic longint expect_result(string name, logic src, logic [3:0] opcode, int cache_id, logic [LINE_BITS-1:0] line,
+                                           logic [DEVICES-1:0] holders, bit hit, bit inv, bit rsp_due, bit ecc_err,
+                                           output logic [MATCH_INDEX_BITS-1:0] mid);
+    int index;
+    logic [39:0] data;
+    mid = '0;
+    index = logged_result(src, opcode, cache_id, line);
+    if (index < 0) begin
+      fail($sformatf("%s: no result for %s %s id %0d", name, src ? "dreq" : "hreq", op_name(opcode), cache_id));
+      return -1;
+    end
+    data = result_log[index].data;
+    mid = data[39:35];
+    if (data[30:15] !== holders || data[31] !== hit || data[32] !== inv || data[33] !== rsp_due || data[34] !== ecc_err) begin
+      fail($sformatf("%s: %s id %0d gave %s, expected holders %h hit %0d inv %0d rsp_due %0d ecc_err %0d",
+                     name, op_name(opcode), cache_id, result_text(data), holders, hit, inv, rsp_due, ecc_err));
+    end
+    return result_log[index].seen;
+  endfunction
+
+  // Cycle of the last answer of the given devices to a match index after a cycle, or -1
+  // if one of them never answered
+  function automatic longint last_answer(logic [MATCH_INDEX_BITS-1:0] mid, logic [DEVICES-1:0] devices, bit kind, longint after);
+    logic [DEVICES-1:0] remaining;
+    longint last;
+    remaining = devices;
+    last = -1;
+    foreach (response_log[index]) begin
+      if (response_log[index].sent > after && response_log[index].word[4:0] == mid && response_log[index].word[9] == kind
+          && remaining[response_log[index].word[8:5]]) begin
+        remaining[response_log[index].word[8:5]] = 1'b0;
+        last = response_log[index].sent;
+      end
+    end
+    return remaining == '0 ? last : -1;
+  endfunction
+
+  function automatic void expect_after_answers(string name, longint seen, logic [MATCH_INDEX_BITS-1:0] mid, logic [DEVICES-1:0] devices,
+                                               bit kind, longint after);
+    longint answer;
+    answer = last_answer(mid, devices, kind, after);
+    if (seen < 0) return;
+    if (answer < 0) fail($sformatf("%s: devices %h did not all answer mid %0d with kind %0d", name, devices, mid, kind));
+    else if (seen <= answer) fail($sformatf("%s: result in cycle %0d, before the last answer of devices %h in cycle %0d", name, seen, devices, answer));
+    else $display("%s: result in cycle %0d, %0d cycles after the last answer of devices %h", name, seen, seen - answer, devices);
+  endfunction
+
+  // Waits until the device queue has issued a number of requests, seen by their credits
+  task automatic wait_device_issues(int count, string name);
+    int waited;
+    waited = 0;
+    while (u_home.device_credit_cycles.size() < count && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    u_home.record_credits = 1'b0;
+    if (u_home.device_credit_cycles.size() < count) fail($sformatf("%s: %0d of %0d device requests issued", name, u_home.device_credit_cycles.size(), count));
+  endtask
+
+  // A full set in which line A alone has one holder (device 0), so the next read of
+  // another line evicts it
+  task automatic prepare_victim(int slice, int set, output logic [LINE_BITS-1:0] line);
+    logic [LINE_BITS-1:0] filler;
+    for (int way = 0; way < WAYS - 1; way++) begin
+      filler = fresh_line(slice, set);
+      push(1'b1, OP_RD_SHARED, 2, filler);
+      push(1'b1, OP_RD_SHARED, 3, filler);
+    end
+    line = fresh_line(slice, set);
+    push(1'b1, OP_RD_SHARED, 0, line);
+    wait_drained(1000, "a set with line A as the next victim");
+  endtask
+
+  // RD_OWN on a line read shared by another device snoops the reader, and a host LOOKUP
+  // issued behind it waits for that answer
+  task automatic check_own_after_shared();
+    logic [LINE_BITS-1:0] line;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint owned;
+    longint seen;
+
+    start_log();
+    response_latency = 60;
+    line = fresh_line(2, 160);
+    u_home.device_credit_cycles.delete();
+    u_home.record_credits = 1'b1;
+    @(negedge clk);
+    push(1'b1, OP_RD_SHARED, 0, line);
+    push(1'b1, OP_RD_OWN, 1, line);
+    wait_device_issues(2, "RD_OWN after RD_SHARED");
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(1000, "RD_OWN after RD_SHARED");
+    void'(expect_result("RD_OWN after RD_SHARED", 1'b1, OP_RD_SHARED, 0, line, 16'h0000, 1'b0, 1'b0, 1'b0, 1'b0, unused));
+    owned = expect_result("RD_OWN after RD_SHARED", 1'b1, OP_RD_OWN, 1, line, 16'h0001, 1'b1, 1'b1, 1'b1, 1'b0, mid);
+    seen = expect_result("LOOKUP after RD_OWN", 1'b0, OP_LOOKUP, 0, line, 16'h0002, 1'b1, 1'b0, 1'b0, 1'b0, unused);
+    expect_after_answers("LOOKUP after RD_OWN", seen, mid, 16'h0001, 1'b0, owned);
+    keep_log = 1'b0;
+    response_latency = 16;
+  endtask
+
+  // RD_SHARED on a line owned by another device downgrades the owner
+  task automatic check_owner_downgrade();
+    logic [LINE_BITS-1:0] line;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint shared;
+    longint seen;
+
+    start_log();
+    response_latency = 60;
+    line = fresh_line(3, 161);
+    u_home.device_credit_cycles.delete();
+    u_home.record_credits = 1'b1;
+    @(negedge clk);
+    push(1'b1, OP_RD_OWN, 0, line);
+    push(1'b1, OP_RD_SHARED, 1, line);
+    wait_device_issues(2, "RD_SHARED after RD_OWN");
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(1000, "RD_SHARED after RD_OWN");
+    void'(expect_result("RD_SHARED after RD_OWN", 1'b1, OP_RD_OWN, 0, line, 16'h0000, 1'b0, 1'b0, 1'b0, 1'b0, unused));
+    shared = expect_result("RD_SHARED after RD_OWN", 1'b1, OP_RD_SHARED, 1, line, 16'h0001, 1'b1, 1'b0, 1'b1, 1'b0, mid);
+    seen = expect_result("LOOKUP after a downgrade", 1'b0, OP_LOOKUP, 0, line, 16'h0003, 1'b1, 1'b0, 1'b0, 1'b0, unused);
+    expect_after_answers("LOOKUP after a downgrade", seen, mid, 16'h0001, 1'b0, shared);
+    keep_log = 1'b0;
+    response_latency = 16;
+  endtask
+
+  // The owner's evict waits behind the downgrade that snoops it, and the owner answers
+  // meanwhile, so both complete and the line is left shared by the reader
+  task automatic check_evict_behind_downgrade();
+    logic [LINE_BITS-1:0] line;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint shared;
+    longint seen;
+
+    start_log();
+    response_latency = 60;
+    line = fresh_line(0, 162);
+    push(1'b1, OP_RD_OWN, 0, line);
+    wait_drained(400, "a line owned by device 0");
+    @(negedge clk);
+    push(1'b1, OP_RD_SHARED, 1, line);
+    push(1'b1, OP_EVICT_DIRTY, 0, line);
+    wait_drained(1000, "an evict behind a downgrade");
+    shared = expect_result("evict behind a downgrade", 1'b1, OP_RD_SHARED, 1, line, 16'h0001, 1'b1, 1'b0, 1'b1, 1'b0, mid);
+    seen = expect_result("evict behind a downgrade", 1'b1, OP_EVICT_DIRTY, 0, line, 16'h0000, 1'b1, 1'b0, 1'b0, 1'b0, unused);
+    expect_after_answers("evict behind a downgrade", seen, mid, 16'h0001, 1'b0, shared);
+
+    // Left with device 1 alone, shared: a third reader snoops nobody
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(400, "a lookup after an evict behind a downgrade");
+    push(1'b1, OP_RD_SHARED, 2, line);
+    wait_drained(400, "a read after an evict behind a downgrade");
+    void'(expect_result("line after the evict", 1'b0, OP_LOOKUP, 0, line, 16'h0002, 1'b1, 1'b0, 1'b0, 1'b0, unused));
+    void'(expect_result("line after the evict", 1'b1, OP_RD_SHARED, 2, line, 16'h0000, 1'b1, 1'b0, 1'b0, 1'b0, unused));
+    keep_log = 1'b0;
+    response_latency = 16;
+  endtask
+
+  // A host LOOKUP of the victim one cycle after the evicting read waits for the victim's
+  // holder, then misses
+  task automatic check_victim_line_blocked();
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] other;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint evicted;
+    longint seen;
+
+    prepare_victim(1, 163, line);
+    start_log();
+    response_latency = 60;
+    other = fresh_line(1, 163);
+    @(negedge clk);
+    push(1'b1, OP_RD_SHARED, 1, other);
+    wait_cycles(1);
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(1000, "a lookup of a victim line");
+    evicted = expect_result("lookup of a victim line", 1'b1, OP_RD_SHARED, 1, other, 16'h0000, 1'b0, 1'b0, 1'b0, 1'b0, mid);
+    seen = expect_result("lookup of a victim line", 1'b0, OP_LOOKUP, 0, line, 16'h0000, 1'b0, 1'b0, 1'b0, 1'b0, unused);
+    expect_after_answers("lookup of a victim line", seen, mid, 16'h0001, 1'b1, evicted);
+    keep_log = 1'b0;
+    response_latency = 16;
+  endtask
+
+  // A victim snoop answered with the wrong kind: the answer is dropped and flagged, the
+  // line stays blocked, and the answer of kind 1 releases it
+  task automatic check_wrong_kind();
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] other;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint evicted;
+    longint snoops_before;
+    longint seen;
+    int waited;
+
+    prepare_victim(2, 164, line);
+    expect_reg(ADDR_PROTO_ERR, 32'hffff_ffff, 32'd0, "PROTO_ERR before a wrong kind");
+    start_log();
+    response_latency = 400;
+    other = fresh_line(2, 164);
+    snoops_before = snoops_seen;
+    push(1'b1, OP_RD_SHARED, 1, other);
+    waited = 0;
+    while (snoops_seen == snoops_before && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (snoops_seen == snoops_before) finish_run("no victim snoop for line A");
+    evicted = expect_result("victim answered with kind 0", 1'b1, OP_RD_SHARED, 1, other, 16'h0000, 1'b0, 1'b0, 1'b0, 1'b0, mid);
+    send_stray_response(mid, 4'd0, 1'b0);
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_cycles(150);
+    expect_reg(ADDR_PROTO_ERR, 32'h0000_0007, 32'h0000_0001, "PROTO_ERR after a victim answered with kind 0");
+    if (logged_result(1'b0, OP_LOOKUP, 0, line) >= 0) fail("LOOKUP of line A completed after a victim answer of kind 0");
+    wait_drained(1000, "a victim answered with kind 0, then 1");
+    seen = expect_result("victim answered with kind 0", 1'b0, OP_LOOKUP, 0, line, 16'h0000, 1'b0, 1'b0, 1'b0, 1'b0, unused);
+    expect_after_answers("victim answered with kind 0", seen, mid, 16'h0001, 1'b1, evicted);
+    reg_write(ADDR_PROTO_ERR, 32'd0, 1'b0, "PROTO_ERR clear");
+    keep_log = 1'b0;
+    response_latency = 16;
+  endtask
+
   // Same-set and same-line pairs (R1), requests held for holders, res_credit withheld (R5)
   task automatic test_conflict();
     logic [LINE_BITS-1:0] line;
@@ -704,6 +946,13 @@ module hake_sf_tb;
     if (snoops_seen != snoops_before) fail("a victim snoop left while the results ahead of it waited for res_credit");
     u_port.hold_results = 1'b0;
     wait_drained(600, "res_credit released");
+
+    // Traces of the protocol model
+    check_own_after_shared();
+    check_owner_downgrade();
+    check_evict_behind_downgrade();
+    check_victim_line_blocked();
+    check_wrong_kind();
 
     check_logs_clear();
     finish_run("");
@@ -1132,6 +1381,72 @@ module hake_sf_tb;
     hake_fault_pkg::plant(slot, $sformatf("u_slice_%0d.g_way[%0d]", slice, way), set, bit_index, value);
   endtask
 
+  // A host LOOKUP_INV that misses beside a lost entry names every device, the host's
+  // cache_id 0 included, and holds the line until all 16 have answered
+  task automatic check_lost_entry_invalidate();
+    logic [LINE_BITS-1:0] line;
+    logic [53:0] word;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint invalidated;
+    longint seen;
+    int way;
+
+    line = fresh_line(2, 70);
+    push(1'b1, OP_RD_SHARED, 0, line);
+    wait_drained(400, "a line read by device 0");
+    way = find(line);
+    word = stored(2, 70, way);
+    plant_bit(0, 2, way, 70, 1, !word[1]);
+    plant_bit(1, 2, way, 70, 44, !word[44]);
+    mark_bad(2, 70, way);
+    start_log();
+    response_latency = 40;
+    @(negedge clk);
+    push(1'b0, OP_LOOKUP_INV, 0, line);
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(1000, "LOOKUP_INV beside a lost entry");
+    invalidated = expect_result("LOOKUP_INV beside a lost entry", 1'b0, OP_LOOKUP_INV, 0, line, 16'hffff, 1'b0, 1'b1, 1'b1, 1'b1, mid);
+    seen = expect_result("LOOKUP after LOOKUP_INV beside a lost entry", 1'b0, OP_LOOKUP, 0, line, 16'hffff, 1'b0, 1'b0, 1'b0, 1'b1, unused);
+    expect_after_answers("LOOKUP after LOOKUP_INV beside a lost entry", seen, mid, 16'hffff, 1'b0, invalidated);
+    keep_log = 1'b0;
+    response_latency = 16;
+    hake_fault_pkg::clear_all();
+  endtask
+
+  // Every way of a set lost: reads name every other device and record nothing, so a
+  // later LOOKUP names all 16 and no victim is snooped
+  task automatic check_set_lost();
+    logic [LINE_BITS-1:0] line;
+    logic [MATCH_INDEX_BITS-1:0] mid;
+    logic [MATCH_INDEX_BITS-1:0] unused;
+    longint owned;
+    longint seen;
+    longint snoops_before;
+
+    hake_fault_pkg::plant(0, "u_slice_1.g_way[", 71, 3, 1'b1);
+    hake_fault_pkg::plant(1, "u_slice_1.g_way[", 71, 9, 1'b1);
+    for (int way = 0; way < WAYS; way++) mark_bad(1, 71, way);
+    line = fresh_line(1, 71);
+    start_log();
+    snoops_before = snoops_seen;
+    u_home.device_credit_cycles.delete();
+    u_home.record_credits = 1'b1;
+    @(negedge clk);
+    push(1'b1, OP_RD_OWN, 0, line);
+    push(1'b1, OP_RD_SHARED, 1, line);
+    wait_device_issues(2, "reads in a lost set");
+    push(1'b0, OP_LOOKUP, 0, line);
+    wait_drained(1000, "reads in a lost set");
+    owned = expect_result("reads in a lost set", 1'b1, OP_RD_OWN, 0, line, 16'hfffe, 1'b0, 1'b1, 1'b1, 1'b1, mid);
+    seen = expect_result("reads in a lost set", 1'b1, OP_RD_SHARED, 1, line, 16'hfffd, 1'b0, 1'b1, 1'b1, 1'b1, unused);
+    expect_after_answers("RD_SHARED behind RD_OWN in a lost set", seen, mid, 16'hfffe, 1'b0, owned);
+    void'(expect_result("LOOKUP in a lost set", 1'b0, OP_LOOKUP, 0, line, 16'hffff, 1'b0, 1'b0, 1'b0, 1'b1, unused));
+    if (snoops_seen != snoops_before) fail("reads in a set with every way lost evicted a victim");
+    keep_log = 1'b0;
+    hake_fault_pkg::clear_all();
+  endtask
+
   task automatic test_ecc();
     logic [LINE_BITS-1:0] line;
     logic [LINE_BITS-1:0] second;
@@ -1205,6 +1520,11 @@ module hake_sf_tb;
     wait_cycles(150);
     expect_reg(ADDR_ECC_LOG, 32'h83ff_ffff, 32'h8000_0000 | (32'h010 << 16) | 32'd5, "ECC_LOG after a lost entry");
     hake_fault_pkg::clear_all();
+
+    // Traces of the protocol model. Their sets keep bad entries in the model, so they are
+    // left alone until the sweep below.
+    check_lost_entry_invalidate();
+    check_set_lost();
 
     // A core reset clears the log and the sweep frees the bad ways
     core_reset_begin();

@@ -98,6 +98,23 @@ package hake_tb_check;
   realtime result_times [$];
   realtime error_times [$];
 
+  // Results and responses kept while a directed case follows them
+  typedef struct {
+    logic src;
+    logic [63:0] word;
+    logic [39:0] data;
+    longint seen;
+  } logged_result_t;
+
+  typedef struct {
+    logic [15:0] word;
+    longint sent;
+  } logged_response_t;
+
+  bit keep_log = 1'b0;
+  logged_result_t result_log [$];
+  logged_response_t response_log [$];
+
   // Counts
   longint results_seen = 0;
   longint results_by_src [2] = '{0, 0};
@@ -261,6 +278,7 @@ package hake_tb_check;
       fail($sformatf("result in the cycle of the last response for its line: %s", request));
     end
     line_result[longint'(line)] = seen;
+    if (keep_log) result_log.push_back('{entry.src, entry.word, data, seen});
 
     expected = apply(entry.src, entry.word);
     last_slice = expected.slice;
@@ -335,6 +353,7 @@ package hake_tb_check;
     response = responses.pop_front();
     word = {6'd0, response.kind, response.cache_id, response.mid};
     responses_sent++;
+    if (keep_log) response_log.push_back('{word, send});
     if (response.stray) return 1'b1;
     if (line_pending.exists(longint'(response.line))) line_pending[longint'(response.line)]--;
     line_released[longint'(response.line)] = send;
@@ -344,7 +363,7 @@ package hake_tb_check;
     return 1'b1;
   endfunction
 
-  // A response that no snoop or result asked for
+  // A response that no snoop or result asked for, sent ahead of those not yet due
   function automatic void send_stray_response(logic [MATCH_INDEX_BITS-1:0] mid, logic [CACHE_ID_BITS-1:0] cache_id, bit kind);
     response_t response;
     response.due = cycle;
@@ -353,7 +372,7 @@ package hake_tb_check;
     response.kind = kind;
     response.line = '0;
     response.stray = 1'b1;
-    responses.push_back(response);
+    responses.push_front(response);
   endfunction
 
   function automatic void report_leftovers();
