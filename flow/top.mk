@@ -1,0 +1,39 @@
+# Hake-SF top level through ORFS: synthesis, floorplan and placement against the slice abstract
+
+TOP_WORK = $(abspath $(BUILD))/hake_sf
+TOP_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/base
+TOP_CORES ?= 4
+
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(TOP_CORES) \
+	$(foreach name,SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST VERILOG_FILES SCAN_TCL,$(if $($(name)),$(name)='$($(name))'))
+
+.PHONY: top-netlist top-synth top-floorplan top-place top-clean
+
+# Netlist alone, with the slices as black boxes
+top-netlist:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+
+# From here on the slice abstract must exist
+top-synth: top-netlist
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+	ln -sf $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	ln -sf $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/place_report.tcl RUN_LOG_NAME_STEM=3_report run
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/place_image.tcl RUN_LOG_NAME_STEM=3_image TOP_IMAGE=$(TOP_WORK)/hake_sf_place.png run
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# Any other ORFS target of the top, for example: make top-orfs-clean_place
+top-orfs-%:
+	$(TOP_ORFS) $*

@@ -1,0 +1,83 @@
+# ORFS configuration of the Hake-SF top level
+
+TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export HAKE_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# Design
+export DESIGN_NAME = hake_sf
+export DESIGN_NICKNAME = hake_sf
+export PLATFORM = asap7
+export SDC_FILE = $(HAKE_ROOT)/constraints/hake_sf_flow.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Slice abstract and the top's own macros
+SLICE_LEF ?= $(HAKE_ROOT)/build/hake_slice/views/hake_slice.lef
+SLICE_LIB_SLOW ?= $(HAKE_ROOT)/build/hake_slice/views/hake_slice_slow.lib
+SLICE_LIB_FAST ?= $(HAKE_ROOT)/build/hake_slice/views/hake_slice_fast.lib
+REGISTER_FILES = fakeregfile_64x64 fakeregfile_32x46
+REGISTER_FILE_LIBS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(name).lef) $(SLICE_LEF)
+# The way macro's Liberty only lets synthesis read the slice RTL that it then skips.
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export GDS_ALLOW_EMPTY = fake.* hake_slice
+
+# Corners: synthesis maps at SS, the later stages repair at SS and FF together
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS) $(SLICE_LIB_FAST)
+export ASAP7_USE_VT = RVT LVT
+
+# DFFHQx4 has no scan twin. The platform assigns the list itself, so it is overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# Synthesis
+# The slices stay black boxes with their RTL's ports, so synthesis needs no view of them. The RTL
+# clock gate gives way to the kit's ICG view.
+export VERILOG_FILES ?= $(filter-out $(HAKE_ROOT)/rtl/hake_clock_gate.sv,$(sort $(wildcard $(HAKE_ROOT)/rtl/*.sv))) \
+                        $(HAKE_ROOT)/flow/common/hake_clock_gate.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --blackboxed-module hake_slice
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_map.tcl
+export TOP_CELL_MAP = $(TOP_FLOW)/cell_map.v
+
+# Floorplan: west region, the 2 x 2 slice array with its channels, east strip
+export WEST_REGION_WIDTH = 38.88
+export EAST_STRIP_WIDTH = 6.48
+export CHANNEL_LIMIT = 12.0
+export CORE_MARGIN = 2.16
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+# The core is rounded up to whole sites and rows, and the east strip takes the spare width.
+CORE_SIZE := $(shell echo $(SLICE_SIZE) | awk '{w = $(WEST_REGION_WIDTH) + 2 * $$1 + $(CHANNEL_LIMIT) + $(EAST_STRIP_WIDTH); \
+  h = 2 * $$2 + $(CHANNEL_LIMIT); printf "%.3f %.3f", 0.054 * int(w / 0.054 + 0.999), 0.27 * int(h / 0.27 + 0.999)}')
+export CORE_AREA = $(shell echo $(CORE_SIZE) | awk '{m = $(CORE_MARGIN); printf "%.3f %.3f %.3f %.3f", m, m, m + $$1, m + $$2}')
+export DIE_AREA = $(shell echo $(CORE_SIZE) | awk '{m = $(CORE_MARGIN); printf "0 0 %.3f %.3f", $$1 + 2 * m, $$2 + 2 * m}')
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/pre_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export SCAN_TCL ?= $(HAKE_ROOT)/flow/common/scan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/keepouts.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pin_sides.tcl
+
+# Clock tree: the SDC is read again once the tree is built, so the port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
