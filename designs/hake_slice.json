@@ -68,7 +68,18 @@
     "inc": [],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=conflict",
+      "+test=completions",
+      "+test=slow_snoop",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=ecc",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +dense_sets=4"
     ]
   },
   "spec": "doc/plan.rst",

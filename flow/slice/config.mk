@@ -19,6 +19,7 @@ SLICE_RTL = $(HAKE_ROOT)/rtl/hake_pkg.sv \
 export VERILOG_FILES = $(SLICE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(HAKE_ROOT)/constraints/hake_slice_flow.sdc
+export SLICE_SDC_FILE = $(SDC_FILE)
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE =
@@ -43,7 +44,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 15 ps above zero. The routed hold at FF came out 5 ps
+# under the flow's estimate, and the top and flat timing need 5 to 10 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # Floorplan
 # The outline is fixed so that the top can place four copies. At the first
@@ -67,3 +70,18 @@ export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
+
+# Clock tree
+# The macros' clock pins are taken off the net while the tree is built and
+# hung on the register tree afterwards. Timing repair waits for that.
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/layer_rc.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+# The inferred list is BUFx24 alone, which gave 40% more insertion delay
+# and twice the hold buffers of a BUFx12 tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(SLICE_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_grt.tcl
