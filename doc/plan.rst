@@ -276,7 +276,7 @@ Scan
 ~~~~
 
 Every flip-flop is a scan flip-flop. The slice has four chains and the top
-eight of its own, each stitched by location inside its level. Clock gates take
+twelve of its own, each stitched by location inside its level. Clock gates take
 ``scan_en`` on their test enable.
 
 Slice port budgets
@@ -312,3 +312,225 @@ register.
 
 In ``shift`` the slice's ``clk`` pin carries ``scan_clk`` (10 ns), and every
 port has half the period (5 ns) each way.
+
+Top floorplan and track budget
+------------------------------
+
+The top is one row of three parts. From west to east they are the west
+region, the 2 x 2 array of slices with its two channels, and the east strip.
+The flow derives every position from the slice abstract, so a new slice
+outline moves the die with it. With the 151.956 x 130.14 um slice of twelve
+ways the numbers are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x (um)
+     - y (um)
+     - Holds
+   * - West region
+     - 2.16 to 41.04
+     - 2.16 to 274.59
+     - input registers, both request queues, match table, snoop builder and
+       its payload, arbiter, BIST, APB and core registers
+   * - ``u_slice_0`` (north-west)
+     - 41.04 to 192.996
+     - 144.288 to 274.428
+     -
+   * - ``u_slice_1`` (north-east)
+     - 204.768 to 356.724
+     - 144.288 to 274.428
+     -
+   * - ``u_slice_2`` (south-west)
+     - 41.04 to 192.996
+     - 2.16 to 132.3
+     -
+   * - ``u_slice_3`` (south-east)
+     - 204.768 to 356.724
+     - 2.16 to 132.3
+     -
+   * - Vertical channel
+     - 192.996 to 204.768 (11.772 wide)
+     - full height
+     - repeaters
+   * - Horizontal channel
+     - 41.04 to 356.724
+     - 132.3 to 144.288 (11.988 high)
+     - repeaters
+   * - East strip
+     - 356.724 to 363.474
+     - 2.16 to 274.59
+     - result queue, snoop queue and east port registers (``u_east``)
+
+The die is 365.634 x 276.75 um and the core sits 2.16 um inside it. Each
+slice starts on a multiple of 0.432 um in x, where the sites and the M3 to
+M5 tracks meet, and of 0.048 um in y, so that its M4 edge pins sit on the
+top's M4 tracks. The second column and row then start on the last such point
+that keeps the channel within the specification's 12 um. The core is rounded
+up to whole sites and rows, and the east strip takes the spare width. The
+plan's first estimate of 315 x 280 um assumed a 125 um square slice of eight
+ways.
+
+Slice orientation
+~~~~~~~~~~~~~~~~~
+
+All four slices stand in R0. The lookup pins sit in the middle of each
+slice's west edge and the completion pins in the middle of its east edge. In
+R0 the west column takes the issue bus straight from the west region, the
+east column takes it from the vertical channel, and the east column's
+completions enter the east strip directly. We considered mirroring the east
+column (MY). That would turn its lookup pins toward the east strip, which
+lengthens the issue bus by a slice width (about 150 um), and would send the
+east column's completions into the vertical channel, so we don't. The macro
+script scores each orientation by the distance from the lookup pins to where
+the issue bus leaves the west region plus the distance from the completion
+pins to the east strip. It keeps R0 unless another orientation saves more
+than 10 um, and with the slice's centred pins R0 wins everywhere.
+
+West region and east strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two request queues and the payload register file stand in one column
+10.8 um inside the west core edge, pins facing west, so that the input
+registers, the collars and the queue heads fit between the pins and the
+macros. The first queue by name sits just above the horizontal channel's
+line, the payload above it and the second queue just below it. That keeps
+the queue heads and the arbiter near the point where the issue bus turns
+into the channel.
+
+Before global placement hard placement blockages cover the slices and soft
+ones the two channels. Global placement then keeps the top's own logic in
+the west region and the east strip, and the repeaters that repair adds
+afterwards go into the channels. Legalization and repair may still move a
+register into a channel's mouth next to a slice's pins, which is allowed,
+since only repeaters are kept off the slices. Nothing but its nets to the
+east pins and the east slices holds ``u_east`` in the east strip. We tried
+fences for the east strip and the west region. The placer counts every
+placement blockage against each fence and diverges (GPL-0304), and no cell
+outside a fence could be legalized inside one, so the east port buffers and
+the repair buffers moved up to 90 um into the channels. Worst setup slack
+after placement fell from -0.50 ns to -1.09 ns, so the fences were dropped.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West, whole height
+     - ``clk``, ``rst_n``, ``hreq_*``, ``dreq_*``, ``srsp_*``
+     - M4
+   * - East, whole height
+     - ``res_*``, ``snp_*``
+     - M4
+   * - North, over the west region
+     - ``pclk``, ``presetn`` and the APB signals
+     - M5
+   * - South, over the west region
+     - ``scan_clk``, ``test_mode``, ``scan_en``
+     - M5
+   * - South, whole width
+     - ``scan_in``, ``scan_out``
+     - M5
+
+The scan data pins may take the whole south edge because a slice's chain
+passes straight from the top's pins to its own, and the placer then puts
+them near that slice.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - rails of the top's rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the top's own rows
+     - 0.12
+     - 5.4
+   * - M6
+     - straps over the whole die
+     - 0.288
+     - 10.8
+   * - M7
+     - straps over the whole die
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - power only
+     - 1.6
+     - 21.6
+
+The M6 straps land on the slices' M5 supply straps through a macro grid, and
+the M5 straps that cross the register files meet their M4 rails. The vias
+from M6 upward get an explicit cut pitch (0.078 um up to M8, 0.114 um from M8
+to M9), because the default arrays stand closer than the deck allows.
+
+Track budget
+~~~~~~~~~~~~
+
+The technology LEF gives M6 and M7 a pitch of 0.064 um. The 11.988 um
+horizontal channel therefore has 187 M6 tracks along it and the 11.772 um
+vertical channel 183 M7 tracks. A strap blocks its own width plus a spacing
+and half a wire on each side. The one pair of M6 straps in the horizontal
+channel takes 12 tracks and the one pair of M7 straps in the vertical
+channel 20. Over a slice, 2,033 M6 tracks cross its height and 2,374 M7
+tracks its width, and the straps take about 7 % and 12 % of them.
+
+The demand comes from the port lists and the top's RTL. Each slice takes 83
+shared nets on its west edge (lookup, BIST broadcast and ``scan_en``) and 6
+of its own (valid, reset and four scan inputs). Of its 114 east-edge
+outputs, 42 go to the east strip (valid, victim flag and the 40-bit result),
+93 go back west (the 79-bit match-table copy, the credit, ``init_done`` and
+twelve BIST fail bits) and 4 are scan outputs. 25 bits go both ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layer
+     - Free tracks
+     - Signals
+   * - Horizontal channel, west half: issue to both east slices
+     - M6
+     - 175
+     - 95
+   * - Vertical channel, north half: issue to ``u_slice_1``
+     - M7
+     - 163
+     - 89
+   * - Vertical channel, south half: issue to ``u_slice_3``
+     - M7
+     - 163
+     - 89
+   * - Over ``u_slice_0``: its own and ``u_slice_1``'s copies going west
+     - M6
+     - about 1,890
+     - 186
+   * - Over ``u_slice_1``: ``u_slice_0``'s results going east, its own copies going west
+     - M6
+     - about 1,890
+     - 135
+   * - Snoop word from the payload to the east strip, over either row
+     - M6
+     - about 1,890
+     - 70
+
+The channels carry only the issue bus, and the completions travel over the
+slices, where they need about a tenth of the M6 tracks. The west slices'
+completion pins face the vertical channel, so their nets climb to M6 at the
+channel's edge and cross it rather than run along it. The horizontal
+channel's east half stays free for the clock and for repair. These counts
+rest on a stand-in slice abstract with the slice's outline and pins, and the
+top's global route must confirm them once the slice's own abstract exists.

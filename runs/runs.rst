@@ -41,3 +41,26 @@ placement figures use placement parasitics and ideal clocks.
      - not run
      - 19,171 core
      - `First synthesis and the choice of WAYS <size_choice.rst>`_
+   * - slice, route and whole run
+     - 856c88d
+     - ``hake_slice``
+     - GDS, views, whole sign-off run
+     - +33 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,171 core
+     - `Slice clock tree, routing and first whole run <hake_slice_route.rst>`_
+   * - top, placement
+     - bcbdaba
+     - ``hake_sf``
+     - detailed placement on the 8-way slice stub; not converged on the
+       12-way views
+     - -636.8 (own macro check, stub)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - pending ``top_backend``, ``macro_slack_top``

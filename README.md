@@ -10,35 +10,59 @@ in-flight requests to one set apart, and merges results and snoops onto the
 east edge. The block is built in ASAP7 with OpenROAD-flow-scripts for 850 MHz
 at the SS corner, with memory BIST over APB and scan.
 
-![Placed slice partition](runs/img/hake_slice_place.png)
+<img src="runs/img/hake_slice_route.png" width="320" alt="Routed slice partition">
+
+The design is **not signed off**. Every miss stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
-[runs/runs.rst](runs/runs.rst). Figures from placement use placement
-parasitics and ideal clocks, and the SRAM timing is the kit's typical-only
-view derated by 10 %, so they are estimates.
+[runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
+derated by 10 %, so every timing figure that crosses a macro is an estimate.
+Bench figures come from `signoff run signoff/hake_sf.toml --only bench` at
+commit 068c297; slice figures from the whole run `signoff run
+signoff/hake_slice.toml` on the routed slice built by the flow files of commit 856c88d (slice RTL unchanged since cb81ab6) and the
+report scripts of the slice flow.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, spread addresses | at least 0.95 requests per cycle | 0.978 (device only 0.961) | bench `test=workload`, commit cb81ab6 |
-| Idle latency, west request to east result | at most 10 cycles | 10 | bench `test=latency`, commit cb81ab6 |
-| BIST of every macro at 850 MHz | under 6,000 cycles, failing macro named | 2,826 cycles, planted faults named | bench `test=bist`, commit cb81ab6 |
-| Slice setup at SS after placement | within about 5 % of 1.176 ns | WNS +50.1 ps, TNS 0 | slice place, commit cb81ab6 |
-| Paths into or out of a way macro, func, SS | at least 60 ps | at least 160 ps after placement | slice place, commit cb81ab6 |
-| SLVT share, slice | at most 25 % | 0 % | slice place, commit cb81ab6 |
-| Slice starting utilization | 53 % | 54.0 % after placement | slice place, commit cb81ab6 |
-| Slice size | about 22,000 cells | 12,570 cells and 2,618 taps | slice place, commit cb81ab6 |
+| Throughput, spread addresses | at least 0.95 requests per cycle | 0.978 (device only 0.961) | bench `test=workload` |
+| Idle latency, west request to east result | at most 10 cycles | 10 | bench `test=latency` |
+| BIST of every macro at 850 MHz | under 6,000 cycles, failing macro named | 2,826 cycles, planted faults named | bench `test=bist` |
+| Slice setup, SS, routed, 3 modes | slack at least 0 | +33 ps | slice whole run |
+| Slice hold, FF, routed | slack at least 0 | +6.9 ps | slice whole run |
+| Paths into or out of a way macro, func, SS | at least 60 ps | at least 76.8 ps (routed) | slice route report |
+| Slice static IR drop | at most 0.5 % (slice share of 3 %) | 0.49 % | slice whole run |
+| Slice DRC and LVS | clean | clean | slice whole run |
+| SLVT share | at most 25 % per level | 0 % (slice); top not measured on its final netlist | `make check-vt` |
+| Slice starting utilization | 53 % | 53.7 % at the floorplan | `make slice-check-floorplan` |
+| Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops, shift simulated | `scripts/scan_shift_sim.sh` |
+| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI `ci-bench-top` |
+| Line and branch coverage | 90 % | 100 % lines, 99.7 % branches | `--only coverage` |
+| Top setup at SS, placed | within about 5 % of 1.176 ns | open, see pending | top place |
+| Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
+| Flat timing across both levels | closes in all three modes | not run yet | |
+
+Sizes at the first synthesis, and the choice of 12 ways, are in
+[runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
+cells and the top's own logic to about 28,800, so the block has 51 macros.
 
 ## Status
 
-Closed: the specification at the ports (`doc/interface.rst`), the plan and
-its review table, the RTL of both levels at full size with `WAYS` = 12, the
-reference model and the self-checking testbench (eleven runs), the
-constraints of both levels by mode, and the slice flow through placement.
+Closed: the specification at the ports ([doc/interface.rst](doc/interface.rst)),
+the plan ([doc/plan.rst](doc/plan.rst)) and its review table
+([doc/design_review.rst](doc/design_review.rst)), the Murphi models of the
+messages and of the pipeline ([doc/model_check.rst](doc/model_check.rst)),
+the RTL of both levels at full size, the reference model and the
+self-checking testbench (twelve runs), the constraints of both levels by mode,
+the slice flow to GDS with its views, the first whole sign-off run of the
+slice, and the project's own checks of the targets that sign-off does not
+measure.
 
-Open: see [signoff/pending](signoff/pending) for every miss with its figure.
-The design is not signed off.
+Open: the top's placement within 5 % of the period, its clock tree, routing,
+GDS and whole run, flat timing across both levels, and the slice misses in
+[signoff/pending](signoff/pending). RTL freeze has not been declared.
 
 ## Using it
 
@@ -48,9 +72,15 @@ The test command, which CI runs, is
 
 It runs `signoff run ... --only lock,design,bench` at both levels with the
 mutants at the top, the slice flow through placement with its floorplan and
-scan check and `signoff run --early`, the check's failure on a bad input, and
-the top's synthesis with `signoff run --early`. `make model` runs the Murphi
-protocol models, which need the Debian package `rumur`.
+scan check and `signoff run --early`, that check's failure on a bad input, and
+the top's synthesis with `signoff run --early`. It ends with a line
+`ci: N passed, N failed`.
+
+Other targets: `make model` (the Murphi models, which need the Debian package
+`rumur`), `make -f flow/slice.mk slice-final slice-views` (the slice to GDS,
+LEF and Liberty), `make -f flow/top.mk top-place`, and `make check-all` (the
+project's own checks, each with a `-fails` target that shows it failing on a
+bad input from `tests/cases/`).
 
 Tools the project needs, all on the machine's PATH: `signoff` (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
@@ -62,9 +92,10 @@ Icarus Verilog and KLayout.
 | `rtl/` | SystemVerilog of `hake_sf` and `hake_slice`, one module per file |
 | `tb/` | testbench of `hake_sf`, macro simulation models, fault package |
 | `model/` | reference model and the Murphi protocol models |
-| `constraints/` | SDC of each level in `func`, `bist` and `shift` |
-| `flow/` | ORFS configurations and Tcl hooks of both levels |
+| `constraints/` | SDC of each level in `func`, `bist` and `shift`, and the flow SDCs |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, CI and check targets |
 | `scripts/` | CI stages and the project's own checks |
+| `tests/` | bad inputs for the own checks, and the four-state bench |
 | `signoff/` | sign-off configurations, the specification's limits, pending misses |
 | `doc/` | specification, plan, review table, model-check notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
