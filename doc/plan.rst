@@ -409,8 +409,9 @@ east pins and the east slices holds ``u_east`` in the east strip. We tried
 fences for the east strip and the west region. The placer counts every
 placement blockage against each fence and diverges (GPL-0304), and no cell
 outside a fence could be legalized inside one, so the east port buffers and
-the repair buffers moved up to 90 um into the channels. Worst setup slack
-after placement fell from -0.50 ns to -1.09 ns, so the fences were dropped.
+the repair buffers moved up to 90 um into the channels. On the same RTL the
+worst setup slack after placement was -1.09 ns with the fences and -0.50 ns
+without them, so the fences were dropped.
 
 Pins
 ~~~~

@@ -1,5 +1,6 @@
 # Hake-SF top level through ORFS: synthesis, floorplan and placement against the slice abstract
 
+BUILD ?= build
 TOP_WORK = $(abspath $(BUILD))/hake_sf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/base
 TOP_CORES ?= 4
