@@ -221,6 +221,8 @@ slot, with the write enable low.
      - a single-bit error was corrected in the set
    * - ``cpl_victim``, ``cpl_victim_tag``, ``cpl_victim_holders``, ``cpl_victim_excl``
      - an eviction, with the victim's tag, presence vector and state
+   * - ``cpl_next``, ``cpl_next_victim``
+     - a completion (with a victim) follows in the next cycle
 
 After reset, and when ``bist_en`` falls, the slice sweeps its 256 sets, writing
 zeros to every way, one set per cycle. ``init_done`` is low during the sweep.
@@ -229,7 +231,12 @@ East strip and snoops
 ~~~~~~~~~~~~~~~~~~~~~
 
 The east strip takes up to four completions per cycle into a 16-entry result
-queue (slice 0 first) and sends one result per cycle while it holds a
+queue (slice 0 first). Each slice announces its completion one cycle ahead on
+``cpl_next``, and the east strip registers the four notices, so its slot
+counts start from local flip-flops and only the result words arrive late
+from across the die. The first top placement had put the count of the four
+``cpl_valid`` wires, 15 to 17 stages after a wire across the die, at
+-400.7 ps. The strip sends one result per cycle while it holds a
 ``res_credit``. The match table takes the same four completions and one snoop
 response per cycle, each on its own entry (R4).
 

@@ -8,9 +8,9 @@ module hake_east_strip (
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  // Completions, one lane per slice
-  input  logic [3:0]             cpl_valid,
-  input  logic [3:0]             cpl_victim,
+  // Completions, one lane per slice, announced a cycle ahead
+  input  logic [3:0]             cpl_next,
+  input  logic [3:0]             cpl_next_victim,
   input  logic [3:0][39:0]       cpl_result,
 
   // Snoop words from the snoop builder
@@ -36,6 +36,22 @@ module hake_east_strip (
 
   localparam int SLOTS = 16;
   localparam int SNOOP_SLOTS = 4;
+
+  // Completions of this cycle
+  // The slices announce each completion a cycle ahead, so the slot counts
+  // start from local registers and only the result words cross the die late.
+  logic [3:0] cpl_valid;
+  logic [3:0] cpl_victim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= '0;
+      cpl_victim <= '0;
+    end else begin
+      cpl_valid <= cpl_next;
+      cpl_victim <= cpl_next_victim;
+    end
+  end
 
   // East credit inputs
   logic res_credit_in;

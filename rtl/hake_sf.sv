@@ -211,6 +211,8 @@ module hake_sf #(
   logic [SLICES-1:0] cpl_ecc_err;
   logic [SLICES-1:0] cpl_ecc_fix;
   logic [SLICES-1:0] cpl_victim;
+  logic [SLICES-1:0] cpl_next;
+  logic [SLICES-1:0] cpl_next_victim;
   logic [SLICES-1:0][35:0] cpl_victim_tag;
   logic [SLICES-1:0][15:0] cpl_victim_holders;
   logic [SLICES-1:0] cpl_victim_excl;
@@ -383,6 +385,8 @@ module hake_sf #(
     .cpl_victim_tag(cpl_victim_tag[0]),
     .cpl_victim_holders(cpl_victim_holders[0]),
     .cpl_victim_excl(cpl_victim_excl[0]),
+    .cpl_next(cpl_next[0]),
+    .cpl_next_victim(cpl_next_victim[0]),
     .lk_credit(lk_credit[0]),
     .init_done(init_done[0]),
     .bist_fail(slice_bist_fail[0]),
@@ -424,6 +428,8 @@ module hake_sf #(
     .cpl_victim_tag(cpl_victim_tag[1]),
     .cpl_victim_holders(cpl_victim_holders[1]),
     .cpl_victim_excl(cpl_victim_excl[1]),
+    .cpl_next(cpl_next[1]),
+    .cpl_next_victim(cpl_next_victim[1]),
     .lk_credit(lk_credit[1]),
     .init_done(init_done[1]),
     .bist_fail(slice_bist_fail[1]),
@@ -465,6 +471,8 @@ module hake_sf #(
     .cpl_victim_tag(cpl_victim_tag[2]),
     .cpl_victim_holders(cpl_victim_holders[2]),
     .cpl_victim_excl(cpl_victim_excl[2]),
+    .cpl_next(cpl_next[2]),
+    .cpl_next_victim(cpl_next_victim[2]),
     .lk_credit(lk_credit[2]),
     .init_done(init_done[2]),
     .bist_fail(slice_bist_fail[2]),
@@ -506,6 +514,8 @@ module hake_sf #(
     .cpl_victim_tag(cpl_victim_tag[3]),
     .cpl_victim_holders(cpl_victim_holders[3]),
     .cpl_victim_excl(cpl_victim_excl[3]),
+    .cpl_next(cpl_next[3]),
+    .cpl_next_victim(cpl_next_victim[3]),
     .lk_credit(lk_credit[3]),
     .init_done(init_done[3]),
     .bist_fail(slice_bist_fail[3]),
@@ -525,8 +535,8 @@ module hake_sf #(
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .cpl_valid(cpl_valid),
-    .cpl_victim(cpl_victim),
+    .cpl_next(cpl_next),
+    .cpl_next_victim(cpl_next_victim),
     .cpl_result(cpl_result),
     .snp_build_valid(snp_build_valid),
     .snp_build_data(snp_build_data),

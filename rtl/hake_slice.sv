@@ -42,6 +42,8 @@ module hake_slice #(
   output logic [35:0]               cpl_victim_tag,
   output logic [15:0]               cpl_victim_holders,
   output logic                      cpl_victim_excl,
+  output logic                      cpl_next,
+  output logic                      cpl_next_victim,
   output logic                      lk_credit,
   output logic                      init_done,
   output logic [WAYS-1:0]           bist_fail,
@@ -299,6 +301,10 @@ module hake_slice #(
   assign cpl_ecc_err = completion.ecc_err;
   assign cpl_ecc_fix = completion.ecc_fix;
   assign cpl_victim = completion.victim;
+
+  // Completion of the next cycle, so that the top can count arrivals from its own registers
+  assign cpl_next = update_valid;
+  assign cpl_next_victim = update_valid && update_result.victim;
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;

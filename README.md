@@ -12,7 +12,10 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_slice_route.png" width="320" alt="Routed slice partition">
 
-The design is **not signed off**. Every miss stands in
+The design is **not signed off**. The routed slice and its figures below
+predate the last RTL change (the `cpl_next` notice, which moves the top's
+completion count off the wires across the die), so the slice is to be
+rebuilt. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -40,7 +43,7 @@ report scripts of the slice flow.
 | Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops, shift simulated | `scripts/scan_shift_sim.sh` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI `ci-bench-top` |
 | Line and branch coverage | 90 % | 100 % lines, 99.7 % branches | `--only coverage` |
-| Top setup at SS, placed | within about 5 % of 1.176 ns | open, see pending | top place |
+| Top setup at SS, placed | within about 5 % of 1.176 ns | -400.7 ps on the slice stand-in views, before the `cpl_next` change | top place, commit d887453 |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Flat timing across both levels | closes in all three modes | not run yet | |
 
