@@ -85,3 +85,12 @@ export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_grt.tcl
+
+# Routed database
+# eco.tcl checks the routed slice against its extracted parasitics and
+# repairs it only if it misses a slew or capacitance limit, or leaves less
+# than 5 ps of hold slack at FF.
+export POST_DENSITY_FILL_TCL = $(SLICE_FLOW)/eco.tcl
+export SLICE_FILL_CELLS = $(FILL_CELLS)
+export SLICE_ECO_HOLD_TARGET = 5
+export SLICE_ECO_HOLD_MARGIN = 10

@@ -20,9 +20,13 @@ while {[llength $nets] > 0} {
   set nets [lrange $nets 1 end]
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
       lappend free_buffers $inst
-      lappend nets [[$inst findITerm Y] getNet]
+      lappend nets $output
     }
   }
 }
@@ -87,7 +91,15 @@ foreach inst [$block getInsts] {
   [$driver findITerm A] connect $wire
   [$driver findITerm Y] connect $net
   $pin connect $net
-  $driver setLocation $x $y
+
+  # The pin buffer stands 3 um into the channel and 2 um toward the middle
+  # band. Right at the pin it landed on the short row ends beside the macro,
+  # whose rails reach few straps, and showed the slice's worst IR drop there.
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set step_x [expr {round(3.0 * $dbu) * ($x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1)}]
+  set step_y [expr {round(2.0 * $dbu) * ($y > ([$core yMin] + [$core yMax]) / 2 ? -1 : 1)}]
+  $driver setLocation [expr {$x + $step_x}] [expr {$y + $step_y}]
   $driver setPlacementStatus PLACED
   puts [format "%s/clk from a copy of %s (%.1f ps, %.1f um, %.1f ps to the pin)" [$inst getName] \
     [$nearest getName] [arrival [$nearest findITerm Y]] $best_length $best_delay]
@@ -97,35 +109,81 @@ global_connect
 detailed_placement
 
 # The tree builder leaves some leaf buffers at their H-tree branch points,
-# 20 um or more from the registers that they drive, and their routed edges
-# then came out over 60 ps at the typical corner. Each leaf buffer is moved
-# to the centre of its registers.
+# 20 um or more from their registers, and spreads some leaves over as much
+# as 90 um of the middle band. Their routed edges came out over 60 ps at the
+# typical corner. Each leaf is cut along its longer side into parts of at
+# most 30 um, and every part is driven by its own buffer, a copy of the
+# leaf's, at the centre of its registers.
+set leaf_span 30.0
+set parts_added 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
-  set leaf 1
-  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach term [$output getITerms] {
     if {![$term isInputSignal]} {
       continue
     }
-    set sink [$term getInst]
-    if {[string match BUF* [[$sink getMaster] getName]] || [string match ICG* [[$sink getMaster] getName]]} {
-      set leaf 0
+    set master [[[$term getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set sinks {}
       break
     }
     lassign [$term getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
+    lappend sinks [list $term $x $y]
   }
-  if {$leaf && $sinks > 0} {
-    $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set parts [expr {min([llength $sinks], max(1, int(ceil(max($width, $height) / $leaf_span))))}]
+  set coordinates [expr {$axis == 1 ? $xs : $ys}]
+  set low [tcl::mathfunc::min {*}$coordinates]
+  set length [expr {([tcl::mathfunc::max {*}$coordinates] - $low) / double($parts) + 1}]
+  set input [[$inst findITerm A] getNet]
+
+  for {set part 0} {$part < $parts} {incr part} {
+    set group {}
+    foreach sink $sinks {
+      if {int(([lindex $sink $axis] - $low) / $length) == $part} {
+        lappend group $sink
+      }
+    }
+    if {[llength $group] == 0} {
+      continue
+    }
+    if {$part == 0} {
+      set driver $inst
+    } else {
+      set driver [odb::dbInst_create $block [$inst getMaster] clkbuf_leaf_part_$parts_added]
+      set net [odb::dbNet_create $block clknet_leaf_part_$parts_added]
+      $net setSigType CLOCK
+      [$driver findITerm A] connect $input
+      [$driver findITerm Y] connect $net
+      foreach sink $group {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $net
+      }
+      incr parts_added
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
   }
 }
+puts "Leaves cut into $parts_added more parts"
 detailed_placement
 
 # Leaves with a slow edge at their sinks get the next drive strength. The
