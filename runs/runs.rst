@@ -64,3 +64,15 @@ placement figures use placement parasitics and ideal clocks.
      - not run
      - not recorded
      - pending ``top_backend``, ``macro_slack_top``
+   * - slice rebuilt on the ``cpl_next`` RTL, clean clone
+     - 0aefde2
+     - ``hake_slice``
+     - GDS and views (``make -f flow/slice.mk slice-final slice-views``);
+       whole sign-off run not repeated
+     - +18.5 (flow's final report, SS)
+     - 0
+     - not recorded
+     - 0
+     - 0 (detailed route, 17 passes)
+     - 19,171 core
+     - this table; the first routing record still describes the flow

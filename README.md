@@ -12,10 +12,12 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_slice_route.png" width="320" alt="Routed slice partition">
 
-The design is **not signed off**. The routed slice and its figures below
-predate the last RTL change (the `cpl_next` notice, which moves the top's
-completion count off the wires across the die), so the slice is to be
-rebuilt. Every miss stands in
+The design is **not signed off**. The slice figures below come from the
+routed slice before the last RTL change (the `cpl_next` notice, which moves
+the top's completion count off the wires across the die). A rebuild of the
+slice on that RTL from a clean clone at commit 0aefde2 routed with no
+violation at +18.5 ps setup slack at SS in the flow's own report; its whole
+sign-off run has not been repeated. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
