@@ -76,3 +76,16 @@ placement figures use placement parasitics and ideal clocks.
      - 0 (detailed route, 17 passes)
      - 19,171 core
      - this table; the first routing record still describes the flow
+   * - top, placement on the rebuilt slice views
+     - 0aefde2
+     - ``hake_sf``
+     - detailed placement
+     - -276.8
+     - -14,082 (place report)
+     - not run
+     - not run
+     - not run
+     - 361.3 x 272.4 um core
+     - ``hake_sf_place_report.txt``; every macro and slice pin keeps at least
+       82 ps, and the misses now lie inside the east strip, whose logic is
+       spread along its 272 um height

@@ -45,7 +45,8 @@ report scripts of the slice flow.
 | Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops, shift simulated | `scripts/scan_shift_sim.sh` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI `ci-bench-top` |
 | Line and branch coverage | 90 % | 100 % lines, 99.7 % branches | `--only coverage` |
-| Top setup at SS, placed | within about 5 % of 1.176 ns | -400.7 ps on the slice stand-in views, before the `cpl_next` change | top place, commit d887453 |
+| Top setup at SS, placed | within about 5 % of 1.176 ns | -276.8 ps on the rebuilt slice views (-400.7 ps before the `cpl_next` change); the misses lie inside the east strip | top place, clean clone at 0aefde2 |
+| Paths into or out of a macro or slice at the top, func, SS, placed | at least 60 ps | at least 82.3 ps | top place, clean clone at 0aefde2 |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Flat timing across both levels | closes in all three modes | not run yet | |
 
