@@ -542,3 +542,141 @@ channel's edge and cross it rather than run along it. The horizontal
 channel's east half stays free for the clock and for repair. These counts
 rest on a stand-in slice abstract with the slice's outline and pins, and the
 top's global route must confirm them once the slice's own abstract exists.
+
+Slice clock tree, routing and views
+-----------------------------------
+
+``make slice-final`` takes the placed slice through the clock tree, global
+and detailed routing on M2 to M5, fill, a check of the routed database, the
+final report and the GDS. ``make slice-views`` then writes the abstract and
+the timing views that the top reads, and ``make slice-clock-report`` and
+``make slice-route-report`` write the figures below under ``runs/``.
+
+Clock tree
+~~~~~~~~~~
+
+Each slice builds its own BUFx12 tree from its ``clk`` pin. Clock wires are
+estimated with the M4 and M5 resistance on which they are routed, since the
+platform's default estimate is more than twice as high. Most of the 1,544
+flops sit behind one of the 20 clock gates, and 61 are on the free clock.
+
+The twelve way macros are taken off the clock net while the tree is built,
+because the tree builder would give them a tree of their own. Afterwards each
+macro is hung on the register tree through two buffers: a copy of a free
+tree buffer (one with no clock gate above it), which shares that buffer's
+input, and a second buffer in the pin channel next to the macro's ``clk``
+pin. The tree buffer is chosen so that its arrival plus the wire to the
+macro lands nearest the flops' mean arrival. The macros are then clocked
+with the registers that face them, and their 25 fF pins load no register's
+leaf. For example, way 0 in the north-west corner takes a copy of a trunk
+buffer 134 um away, whose output arrives at 242 ps at SS, and the wire and
+the two new buffers add an estimated 112 ps, against a mean of 358 ps at the
+flops.
+
+The tree builder left some leaf buffers at their H-tree branch points, over
+30 um from their registers, and spread one leaf of the completion
+register over 84 um of the middle band. Such leaves gave routed edges of up
+to 76 ps at the typical corner, against the specification's 60 ps. So each
+leaf is cut along its longer side into parts of at most 30 um, and each part
+is driven by its own copy of the leaf buffer at the centre of its registers.
+A leaf that still drives a slow edge on the placement estimate gets a
+BUFx16f.
+
+Repair, routing and the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree the SDC is read again, so that the port budgets count from
+the built tree, and timing is repaired at SS and FF together, setup to
+20 ps above zero and hold to 15 ps. The repair after global routing aims
+15 % under the slew and capacitance limits, since weak drivers on long
+routed wires otherwise end up over the 320 ps slew limit at SS.
+
+``flow/slice/eco.tcl`` then checks the routed and filled database against
+its extracted parasitics. Its hold slack reads about 6 ps above sign-off's.
+If the slice misses a slew or capacitance limit, or shows less than 12 ps of
+hold at FF, it is repaired (hold to 18 ps) with the other cells held in
+place, and every signal net is routed again. Routing only the nets at the
+changed cells did not converge on this layout.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/hake_slice/views``
+     - Contents
+   * - LEF abstract
+     - ``hake_slice.lef``
+     - outline, signal pins on M4, supply pins on the M5 straps, obstructions
+   * - Liberty at SS (0.63 V, 100 C)
+     - ``hake_slice_slow.lib``
+     - arcs of the routed slice with its extracted parasitics
+   * - Liberty at TT (0.70 V, 25 C)
+     - ``hake_slice_typical.lib``
+     - the same at TT
+   * - Liberty at FF (0.77 V)
+     - ``hake_slice_fast.lib``
+     - the same at FF
+
+Each Liberty view is written in an OpenROAD session of its own with only its
+corner loaded, because with several corners loaded every view would take the
+slow clock-to-output. The views are written from the flow SDC, which leaves
+every mode's paths open, without its input driver and without its derates.
+The driver would be counted into every arc, and the derates would apply a
+second time under the top's own. The clock arcs carry the slice's insertion
+delay, and the top drives each slice's ``clk`` pin early by the mean arrival
+in the table below.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Figures come from the whole sign-off run of the routed slice
+(``signoff run signoff/hake_slice.toml``) and from the reports under
+``runs/``. Paths through the way macros rest on their typical-only timing
+view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Worst setup slack at SS, ``func`` and ``bist``
+     - +19.4 ps (``u_compare_lookup`` to ``u_update``)
+     - 0
+   * - Worst hold slack at FF, every mode
+     - +11.0 ps (``lk_tag`` into the slice queue)
+     - 0, with 5 to 10 ps left for the top
+   * - Worst macro path at SS, ``func``
+     - +93.7 ps (out of way 7)
+     - 60 ps
+   * - Mean clock arrival at the flops, SS / TT / FF
+     - 306.4 / 216.3 / 165.4 ps
+     -
+   * - Spread of the port registers about that mean, SS
+     - 22.7 ps
+     - 58.8 ps (5 % of the period)
+   * - Clock skew (sign-off), SS
+     - 42.5 ps
+     -
+   * - Clock pin slew at TT
+     - 21.7 ps
+     - 60 ps
+   * - Static IR drop, worse rail
+     - 0.33 % (2.28 mV on VSS)
+     - 0.5 %
+   * - Power on the workload at TT
+     - 78.9 mW, of which 77.1 mW is the way macros' estimate
+     -
+   * - Placed cells, flops, cell area
+     - 14,054, 1,544, 1,996 um2 (54.8 % of the core with the macros)
+     -
+   * - Global route, M2 to M5
+     - 22.6 % of the resource, no overflow
+     - no overflow
+   * - Detailed route and DRC
+     - no router marker, 166,443 um of wire, no DRC marker outside the
+       kit's stock rules
+     - none

@@ -76,8 +76,8 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/repair_place.tcl
 # hung on the register tree afterwards. Timing repair waits for that.
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/layer_rc.tcl
 export MIN_CLK_ROUTING_LAYER = M4
-# The inferred list is BUFx24 alone, which gave 40% more insertion delay
-# and twice the hold buffers of a BUFx12 tree.
+# The inferred list is BUFx24 alone, which gave more insertion delay (384
+# against 369 ps at SS) and 75% more hold buffers than a BUFx12 tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export PRE_CTS_TCL = $(SLICE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -88,9 +88,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_grt.tcl
 
 # Routed database
 # eco.tcl checks the routed slice against its extracted parasitics and
-# repairs it only if it misses a slew or capacitance limit, or leaves less
-# than 5 ps of hold slack at FF.
+# repairs it only if it misses a slew or capacitance limit, or the hold
+# target at FF. Its hold reads about 6 ps above sign-off's, so a target of
+# 12 ps and a repair to 18 ps leave sign-off 5 to 10 ps for the top and
+# flat timing.
 export POST_DENSITY_FILL_TCL = $(SLICE_FLOW)/eco.tcl
 export SLICE_FILL_CELLS = $(FILL_CELLS)
-export SLICE_ECO_HOLD_TARGET = 5
-export SLICE_ECO_HOLD_MARGIN = 10
+export SLICE_ECO_HOLD_TARGET = 12
+export SLICE_ECO_HOLD_MARGIN = 18

@@ -109,8 +109,8 @@ global_connect
 detailed_placement
 
 # The tree builder leaves some leaf buffers at their H-tree branch points,
-# 20 um or more from their registers, and spreads some leaves over as much
-# as 90 um of the middle band. Their routed edges came out over 60 ps at the
+# 30 um or more from their registers, and spreads some leaves over more
+# than 80 um of the middle band. Their routed edges came out over 60 ps at the
 # typical corner. Each leaf is cut along its longer side into parts of at
 # most 30 um, and every part is driven by its own buffer, a copy of the
 # leaf's, at the centre of its registers.
