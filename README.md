@@ -36,7 +36,7 @@ report scripts of the slice flow.
 | Idle latency, west request to east result | at most 10 cycles | 10 | bench `test=latency` |
 | BIST of every macro at 850 MHz | under 6,000 cycles, failing macro named | 2,826 cycles, planted faults named | bench `test=bist` |
 | Slice setup, SS, routed, 3 modes | slack at least 0 | +33 ps | slice whole run |
-| Slice hold, FF, routed | slack at least 0 | +6.9 ps | slice whole run |
+| Slice hold, FF, routed | slack at least 0 | +6.9 ps (final pass on the cpl_next RTL: +11.0 ps, setup +19.4 ps, IR 0.33 %, whole run OPEN on mutants, gatesim and record only) | slice whole run, commit ade7dd1 |
 | Paths into or out of a way macro, func, SS | at least 60 ps | at least 76.8 ps (routed) | slice route report |
 | Slice static IR drop | at most 0.5 % (slice share of 3 %) | 0.49 % | slice whole run |
 | Slice DRC and LVS | clean | clean | slice whole run |
