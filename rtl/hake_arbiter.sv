@@ -195,8 +195,16 @@ module hake_arbiter
   end
 
   // Checks
+  bit checks_armed;
+
+  hake_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         assert (!(issue_slice[slice] && slice_credits[slice] == '0))
           else $error("issue to slice %0d without a credit", slice);

@@ -155,7 +155,15 @@ module hake_bist_ctrl (
   end
 
   // Checks
-  start_while_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  bit checks_armed;
+
+  hake_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
+  start_while_busy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !start || phase == IDLE);
 
 endmodule

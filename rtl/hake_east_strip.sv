@@ -37,6 +37,15 @@ module hake_east_strip (
   localparam int SLOTS = 16;
   localparam int SNOOP_SLOTS = 4;
 
+  // Checks start once the synchronized reset has been low
+  bit checks_armed;
+
+  hake_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Completions of this cycle
   // The slices announce each completion a cycle ahead, so the slot counts
   // start from local registers and only the result words cross the die late.
@@ -212,7 +221,7 @@ module hake_east_strip (
     end
 
     // The mark is readable two cycles after the completion
-    snoop_before_mark: assert property (@(posedge clk) disable iff (!rst_n)
+    snoop_before_mark: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(snp_build_valid && cpl_valid[slice] && cpl_victim[slice] && cpl_result[slice][39:35] == snp_build_data[66:62]));
   end
 
@@ -318,15 +327,15 @@ module hake_east_strip (
   end
 
   // Checks
-  result_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  result_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     6'(result_count) + 6'(arriving) <= 6'(SLOTS));
-  snoop_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  snoop_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !snp_build_valid || snoop_count != 3'(SNOOP_SLOTS));
-  result_without_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  result_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !res_send || res_credits != '0);
-  snoop_without_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  snoop_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !snp_send || snp_credits != '0);
-  snoop_ahead_of_result: assert property (@(posedge clk) disable iff (!rst_n)
+  snoop_ahead_of_result: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !snp_send || results_ahead[snoop_mid] == '0 && ahead_clear[snoop_mid]);
 
 endmodule

@@ -361,8 +361,16 @@ module hake_match_table
   assign victim_excl = completion_victim_excl;
 
   // Checks
+  bit checks_armed;
+
+  hake_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       if (alloc) begin
         assert (alloc_ready) else $error("match entry allocated while none is free");
         for (int entry = 0; entry < ENTRIES; entry++) begin

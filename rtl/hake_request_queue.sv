@@ -173,8 +173,16 @@ module hake_request_queue
   );
 
   // Checks
+  bit checks_armed;
+
+  hake_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push_stored && !func_read && 6'(write_pointer - read_pointer) == 6'd63))
         else $error("request queue overflow");
       assert (!(issue && !stage_i_valid)) else $error("issue from an empty I register");

@@ -280,8 +280,16 @@ module hake_snoop_builder
   );
 
   // Checks
+  bit checks_armed;
+
+  hake_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ((buffer_load & buffer_valid & ~(buffer_head & {BUFFER_ENTRIES{pop}})) == '0)
         else $error("victim buffer overflow");
       assert (snoop_credits <= 3'(SNOOP_CREDITS)) else $error("more snoop credits returned than given");

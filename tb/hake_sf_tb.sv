@@ -1128,6 +1128,14 @@ module hake_sf_tb;
     check_bist_result(1'b0, 32'h1 << (16 + WAYS - 1), 32'd0, 32'h0000_0001, status);
     hake_fault_pkg::clear_all();
 
+    // A coupling fault in every way. The falling write of word 12 in the fifth element
+    // (down r1 w0) sets bit 21 of word 255 after that element has passed it, so only the
+    // first read of the last element (down r0) sees it.
+    hake_fault_pkg::plant_coupling("g_way[", 12, 255, 21);
+    run_bist(status, cycles_clean);
+    check_bist_result(1'b0, {2{16'((1 << WAYS) - 1)}}, {2{16'((1 << WAYS) - 1)}}, 32'd0, status);
+    hake_fault_pkg::clear_all();
+
     run_bist(status, cycles_clean);
     check_bist_result(1'b1, 32'd0, 32'd0, 32'd0, status);
     if (cycles_faulty != cycles_clean) fail($sformatf("BIST_CYCLES %0d with faults and %0d without", cycles_faulty, cycles_clean));
@@ -1378,8 +1386,13 @@ module hake_sf_tb;
 
   // Planted single-bit and double-bit errors
   task automatic plant_bit(int slot, int slice, int way, int set, int bit_index, bit value);
-    hake_fault_pkg::plant(slot, $sformatf("u_slice_%0d.g_way[%0d]", slice, way), set, bit_index, value);
+    hake_fault_pkg::plant(slot, $sformatf("u_slice_%0d.%s", slice, way_part(way)), set, bit_index, value);
   endtask
+
+  // Macro name part of one way in every slice. The dot keeps way 1 from matching ways 10 and 11.
+  function automatic string way_part(int way);
+    return $sformatf("g_way[%0d].", way);
+  endfunction
 
   // A host LOOKUP_INV that misses beside a lost entry names every device, the host's
   // cache_id 0 included, and holds the line until all 16 have answered
@@ -1541,6 +1554,10 @@ module hake_sf_tb;
 
     check_corrected_holders();
     check_ecc_counters();
+    check_single_errors();
+    check_lost_way_victims();
+    check_corrected_counts();
+    check_logs_clear();
     finish_run("");
   endtask
 
@@ -1699,6 +1716,179 @@ module hake_sf_tb;
     for (int index = 0; index < 2 * WAYS; index++) push(1'b1, OP_RD_SHARED, index % 16, fresh_line(index % SLICES, 128));
     wait_drained(1000, "reads after the uncorrectable way");
     check_logs_clear();
+  endtask
+
+  // One tag for a line in each slice, so that a bit planted in every slice flips the same
+  // stored bit
+  function automatic logic [TAG_BITS-1:0] fresh_tag();
+    tag_counter++;
+    return scramble(64'h1_0000_0000 + longint'(tag_counter));
+  endfunction
+
+  // Single-bit errors in every way of every slice: each of the 61 code bits of an empty
+  // entry stuck at 1, then each data bit of a held entry flipped. Every read is corrected,
+  // so the results follow the outcome table and each lookup counts once as corrected.
+  task automatic check_single_errors();
+    logic [TAG_BITS-1:0] tags [WAYS];
+    logic [53:0] word;
+    int flipped;
+
+    // Empty entries
+    for (int code_bit = 0; code_bit < 61; code_bit++) begin
+      hake_fault_pkg::plant(0, "g_way[", 20, code_bit, 1'b1);
+      for (int slice = 0; slice < SLICES; slice++) push(1'b0, OP_LOOKUP, 0, fresh_line(slice, 20));
+      wait_drained(400, "lookups of empty entries with one bit stuck");
+    end
+    hake_fault_pkg::clear_all();
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'(61 * SLICES) << 8, "ECC_LOG after single-bit errors in empty entries");
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+
+    // Held entries, alike in every slice, of both states and one or two holders
+    for (int way = 0; way < WAYS; way++) begin
+      tags[way] = fresh_tag();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (way % 3 == 0) begin
+          push(1'b1, OP_RD_OWN, way, line_at(slice, 21, tags[way]));
+        end else begin
+          push(1'b1, OP_RD_SHARED, way, line_at(slice, 21, tags[way]));
+          push(1'b1, OP_RD_SHARED, (way + 5) % 16, line_at(slice, 21, tags[way]));
+        end
+      end
+    end
+    wait_drained(1000, "a full set alike in every slice");
+    for (int slice = 1; slice < SLICES; slice++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (stored(slice, 21, way) != stored(0, 21, way)) fail($sformatf("set 21 of slice %0d differs from slice 0 in way %0d", slice, way));
+      end
+    end
+
+    // Each round flips another data bit in every way
+    for (int round = 0; round < 54; round++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        flipped = (round + 5 * way) % 54;
+        word = stored(0, 21, way);
+        hake_fault_pkg::plant(way, way_part(way), 21, flipped, !word[flipped]);
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        for (int slice = 0; slice < SLICES; slice++) push(1'b0, OP_LOOKUP, 0, line_at(slice, 21, tags[way]));
+      end
+      wait_drained(2000, "lookups of held entries with one bit flipped");
+    end
+    hake_fault_pkg::clear_all();
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'h0000_ff00, "ECC_LOG after single-bit errors in held entries");
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+  endtask
+
+  // Victims beside a lost way that reads no holder. A full set of two holders a way has
+  // one way emptied by the evicts of both its holders and then given an uncorrectable
+  // error. Each good way in turn drops a holder and is then the only way of the fewest
+  // holders among the candidates, so the next read that misses must evict it. Every way of
+  // every slice is lost once. The sets keep bad entries in the model, so nothing touches
+  // them again before a sweep.
+  task automatic check_lost_way_victims();
+    logic [TAG_BITS-1:0] tags [WAYS];
+    logic [LINE_BITS-1:0] line;
+    logic [53:0] word;
+    int set;
+
+    for (int lost = 0; lost < WAYS; lost++) begin
+      set = 30 + lost;
+      for (int way = 0; way < WAYS; way++) begin
+        tags[way] = fresh_tag();
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push(1'b1, OP_RD_SHARED, way, line_at(slice, set, tags[way]));
+          push(1'b1, OP_RD_SHARED, (way + 3) % 16, line_at(slice, set, tags[way]));
+        end
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push(1'b1, OP_EVICT_CLEAN, lost, line_at(slice, set, tags[lost]));
+        push(1'b1, OP_EVICT_CLEAN, (lost + 3) % 16, line_at(slice, set, tags[lost]));
+      end
+      wait_drained(1000, "a full set with one way emptied");
+
+      // Tag bits 3 and 9 flipped: a double error whose syndrome names tag bit 4, so the
+      // presence bits of the lost way read as stored
+      word = stored(0, set, lost);
+      hake_fault_pkg::plant(0, way_part(lost), set, 3, !word[3]);
+      hake_fault_pkg::plant(1, way_part(lost), set, 9, !word[9]);
+      for (int slice = 0; slice < SLICES; slice++) mark_bad(slice, set, lost);
+
+      for (int target = 0; target < WAYS; target++) begin
+        if (target == lost) continue;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          line = line_at(slice, set, entry_tag[slice][set][target]);
+          push(1'b1, OP_EVICT_CLEAN, target, line);
+          line = fresh_line(slice, set);
+          push(1'b1, OP_RD_SHARED, 12, line);
+          push(1'b1, OP_RD_SHARED, 13, line);
+        end
+        wait_drained(2000, "a read that evicts beside a lost way");
+      end
+      hake_fault_pkg::clear_all();
+    end
+    wait_cycles(150);
+    expect_reg(ADDR_ECC_LOG, 32'h8000_00ff, 32'h8000_00ff, "ECC_LOG after evictions beside a lost way");
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
+  endtask
+
+  // Victims chosen on corrected holder counts. Every way of a full set holds two devices
+  // and has a single-bit error in one presence bit, which hides one of its holders in the
+  // first 16 rounds and adds a device that holds nothing in the next 16. Once corrected,
+  // every count is two, so the rotating pointer alone picks the victim. Each round moves
+  // the faulty bit of every way to the next device. Devices round+12 to round+15 (mod 16)
+  // carry no fault and make every new holder.
+  task automatic check_corrected_counts();
+    logic [LINE_BITS-1:0] lines [SLICES];
+    bit hide;
+    int offset;
+    int set;
+
+    for (int round = 0; round < 32; round++) begin
+      hide = round < 16;
+      offset = round % 16;
+      set = 50 + round;
+      for (int way = 0; way < WAYS; way++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          lines[slice] = fresh_line(slice, set);
+          push(1'b1, OP_RD_SHARED, hide ? (way + offset) % 16 : (offset + 12 + way % 4) % 16, lines[slice]);
+          push(1'b1, OP_RD_SHARED, (offset + 12 + (way + 1) % 4) % 16, lines[slice]);
+        end
+      end
+      wait_drained(2000, "a full set of two holders a way");
+      for (int way = 0; way < WAYS; way++) begin
+        hake_fault_pkg::plant(way, way_part(way), set, 36 + (way + offset) % 16, !hide);
+      end
+
+      if (hide) begin
+        // Two victims. The second reader of the first new line is the victim way's faulty
+        // device, so that way hides a holder again before the second eviction.
+        for (int victim = 0; victim < 2; victim++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            lines[slice] = fresh_line(slice, set);
+            push(1'b1, OP_RD_SHARED, (offset + 12) % 16, lines[slice]);
+          end
+          wait_drained(1000, "a victim among hidden holders");
+          for (int slice = 0; slice < SLICES; slice++) begin
+            push(1'b1, OP_RD_SHARED, (find(lines[slice]) + offset) % 16, lines[slice]);
+          end
+          wait_drained(1000, "a second holder of the new line");
+        end
+      end else begin
+        // Every way in turn
+        for (int victim = 0; victim < WAYS; victim++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            lines[slice] = fresh_line(slice, set);
+            push(1'b1, OP_RD_SHARED, (offset + 12) % 16, lines[slice]);
+            push(1'b1, OP_RD_SHARED, (offset + 13) % 16, lines[slice]);
+          end
+        end
+        wait_drained(4000, "victims among phantom holders");
+      end
+      hake_fault_pkg::clear_all();
+    end
+    reg_write(ADDR_ECC_LOG, 32'd0, 1'b0, "ECC_LOG clear");
   endtask
 
   // Read cycles of lookups from their issue cycles, by the slot rule of the slice: a

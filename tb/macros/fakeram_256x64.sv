@@ -9,13 +9,18 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  reg [63:0] disturbed;
   string self;
 
-  initial self = $sformatf("%m");
+  initial self = hake_fault_pkg::plain_path($sformatf("%m"));
 
   // Output holds except after a read
   always @(posedge clk) begin
-    if (ce_in && we_in) mem[addr_in] <= wd_in;
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      disturbed = hake_fault_pkg::coupled(self, int'(addr_in), mem[addr_in], wd_in);
+      if (disturbed != '0) mem[hake_fault_pkg::coupling_victim] <= mem[hake_fault_pkg::coupling_victim] | disturbed;
+    end
     if (ce_in && !we_in) rd_out <= hake_fault_pkg::apply(self, int'(addr_in), mem[addr_in]);
   end
 

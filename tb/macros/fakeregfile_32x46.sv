@@ -15,7 +15,7 @@ module fakeregfile_32x46 (
   string self;
   logic [63:0] faulty;
 
-  initial self = $sformatf("%m");
+  initial self = hake_fault_pkg::plain_path($sformatf("%m"));
 
   // A read of the word written in the same cycle returns the old data
   always @(posedge rclk) begin

@@ -14,7 +14,7 @@ module fakeregfile_64x64 (
   reg [63:0] mem [0:63];
   string self;
 
-  initial self = $sformatf("%m");
+  initial self = hake_fault_pkg::plain_path($sformatf("%m"));
 
   // A read of the word written in the same cycle returns the old data
   always @(posedge rclk) begin
