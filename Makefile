@@ -24,6 +24,8 @@ bench-top:
 -include flow/top.mk
 -include flow/ci.mk
 -include flow/checks.mk
+-include flow/flat.mk
+-include flow/power.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -8,3 +8,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis [get_pins u_bist_case_buf/Y]
 set_input_delay {*}$core_clock -max 588 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -min 0 [get_ports {test_mode scan_en}]
+# The test inputs are timed against clk only to have them buffered. At the APB
+# registers the clk to pclk bound would count the core tree's mean arrival into
+# their input delay, and no mode times them there, so they are left out.
+set_false_path -setup -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]

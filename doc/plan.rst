@@ -337,40 +337,41 @@ ways the numbers are these:
      - y (um)
      - Holds
    * - West region
-     - 2.16 to 41.04
+     - 2.16 to 49.68
      - 2.16 to 274.59
      - input registers, both request queues, match table, snoop builder and
        its payload, arbiter, BIST, APB and core registers
    * - ``u_slice_0`` (north-west)
-     - 41.04 to 192.996
+     - 49.68 to 201.636
      - 144.288 to 274.428
      -
    * - ``u_slice_1`` (north-east)
-     - 204.768 to 356.724
+     - 213.408 to 365.364
      - 144.288 to 274.428
      -
-   * - ``u_slice_2`` (south-west)
-     - 41.04 to 192.996
+   * - ``u_slice_2`` (south-west, mirrored ``MX``)
+     - 49.68 to 201.636
      - 2.16 to 132.3
      -
-   * - ``u_slice_3`` (south-east)
-     - 204.768 to 356.724
+   * - ``u_slice_3`` (south-east, mirrored ``MX``)
+     - 213.408 to 365.364
      - 2.16 to 132.3
      -
    * - Vertical channel
-     - 192.996 to 204.768 (11.772 wide)
+     - 201.636 to 213.408 (11.772 wide)
      - full height
      - repeaters
    * - Horizontal channel
-     - 41.04 to 356.724
+     - 49.68 to 365.364
      - 132.3 to 144.288 (11.988 high)
      - repeaters
    * - East strip
-     - 356.724 to 363.474
+     - 365.364 to 378.594
      - 2.16 to 274.59
-     - result queue, snoop queue and east port registers (``u_east``)
+     - result queue, snoop queue and east port registers (``u_east``), in a
+       block 100 um high at its middle
 
-The die is 365.634 x 276.75 um and the core sits 2.16 um inside it. Each
+The die is 380.754 x 276.75 um and the core sits 2.16 um inside it. Each
 slice starts on a multiple of 0.432 um in x, where the sites and the M3 to
 M5 tracks meet, and of 0.048 um in y, so that its M4 edge pins sit on the
 top's M4 tracks. The second column and row then start on the last such point
@@ -382,18 +383,20 @@ ways.
 Slice orientation
 ~~~~~~~~~~~~~~~~~
 
-All four slices stand in R0. The lookup pins sit in the middle of each
-slice's west edge and the completion pins in the middle of its east edge. In
-R0 the west column takes the issue bus straight from the west region, the
-east column takes it from the vertical channel, and the east column's
-completions enter the east strip directly. We considered mirroring the east
-column (MY). That would turn its lookup pins toward the east strip, which
-lengthens the issue bus by a slice width (about 150 um), and would send the
-east column's completions into the vertical channel, so we don't. The macro
-script scores each orientation by the distance from the lookup pins to where
-the issue bus leaves the west region plus the distance from the completion
-pins to the east strip. It keeps R0 unless another orientation saves more
-than 10 um, and with the slice's centred pins R0 wins everywhere.
+The north row stands in R0 and the south row is mirrored (MX). The lookup
+pins sit on each slice's west edge and the completion pins on its east edge,
+both about 62 um above the slice's lower edge, 3 um below its middle. In
+that orientation the west column takes the issue bus straight from the west
+region, the east column takes it from the vertical channel, and the east
+column's completions enter the east strip directly. We considered mirroring
+the east column (MY). That would turn its lookup pins toward the east strip,
+which lengthens the issue bus by a slice width (about 150 um), and would
+send the east column's completions into the vertical channel, so we don't.
+The macro script scores each orientation by the distance from the lookup
+pins to where the issue bus leaves the west region plus the distance from
+the completion pins to the east strip, and keeps R0 unless another
+orientation saves more than 10 um. Mirroring the south row brings both pin
+groups 6 um nearer the horizontal channel, 12 um in all, so MX wins there.
 
 West region and east strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,18 +410,31 @@ the queue heads and the arbiter near the point where the issue bus turns
 into the channel.
 
 Before global placement hard placement blockages cover the slices and soft
-ones the two channels. Global placement then keeps the top's own logic in
-the west region and the east strip, and the repeaters that repair adds
-afterwards go into the channels. Legalization and repair may still move a
-register into a channel's mouth next to a slice's pins, which is allowed,
-since only repeaters are kept off the slices. Nothing but its nets to the
-east pins and the east slices holds ``u_east`` in the east strip. We tried
-fences for the east strip and the west region. The placer counts every
-placement blockage against each fence and diverges (GPL-0304), and no cell
-outside a fence could be legalized inside one, so the east port buffers and
-the repair buffers moved up to 90 um into the channels. On the same RTL the
-worst setup slack after placement was -1.09 ns with the fences and -0.50 ns
-without them, so the fences were dropped.
+ones the two channels, and every pin is placed, so that the first placement
+(which also orders the scan chains) already pulls the top's logic toward its
+ports. The result and snoop pins take the middle 60 um of the east edge,
+where the horizontal channel meets the east strip. Global placement then
+keeps the top's own logic in the west region and the east strip, and the
+repeaters that repair adds afterwards go into the channels. Legalization and
+repair may still move a register into a channel's mouth next to a slice's
+pins, which is allowed, since only repeaters are kept off the slices.
+
+Nothing in the netlist ties ``u_east`` to the east strip, and with a wide
+strip the placer pulled match-table and APB logic into it, while with the
+6.5 um strip it left the snoop half of ``u_east`` and its result counters in
+the west region. Fences don't work with the blockages: the placer counts
+every placement blockage against each fence and diverges (GPL-0304). So
+the registers are held instead. Before the timing-driven placement every
+register of ``u_east`` is moved into a block 100 um high at the middle of
+the east strip, every other register that lies east of the west region is
+moved onto its edge, and all registers are held in place. Global placement
+then places only the logic between them, and the registers are released for
+repair and legalization. The moved registers are spread over their own
+sites, because timing repair during placement fails on registers stacked on
+one point (RSZ-2008). With the held registers the west region is 47.52 um
+wide, so that the placer has about 60 % free area there, and the east strip
+13.23 um. The record of these placements is in the runs folder (the top
+placement record).
 
 Pins
 ~~~~
@@ -432,7 +448,7 @@ Pins
    * - West, whole height
      - ``clk``, ``rst_n``, ``hreq_*``, ``dreq_*``, ``srsp_*``
      - M4
-   * - East, whole height
+   * - East, middle 60 um
      - ``res_*``, ``snp_*``
      - M4
    * - North, over the west region
@@ -478,12 +494,23 @@ Power grid
    * - M8, M9
      - power only
      - 1.6
-     - 21.6
+     - 5.4
 
 The M6 straps land on the slices' M5 supply straps through a macro grid, and
 the M5 straps that cross the register files meet their M4 rails. The vias
 from M6 upward get an explicit cut pitch (0.078 um up to M8, 0.114 um from M8
 to M9), because the default arrays stand closer than the deck allows.
+
+Power comes from a bump array above the die. Each rail has a bump every 50
+um in both directions, and the VSS array is offset by 25 um in x and y from
+the VDD array, so the two form a checkerboard with 19.4 um between 16 um
+pads. Only bumps whose whole pad lies on the die count. Every M9 strap of a
+bump's own rail whose centre line runs under its pad gets eight feed points,
+2 um apart along the pad. The M8 and M9 pitch of 5.4 um puts straps of both
+rails under every pad wherever the array falls. At 21.6 um, 11 of 71 pads
+covered no strap of their rail. ``scripts/bump_sources.py`` reads the die
+and the M9 straps from the routed database and writes the feed points as
+sign-off's power sources (``make top-power-sources``).
 
 Track budget
 ~~~~~~~~~~~~

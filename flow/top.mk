@@ -38,3 +38,23 @@ top-clean:
 # Any other ORFS target of the top, for example: make top-orfs-clean_place
 top-orfs-%:
 	$(TOP_ORFS) $*
+
+# Clock tree, routing and the final database with its GDS and SPEF
+.PHONY: top-cts top-route top-final
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+# Clock arrivals of the top after the tree and on the final layout, one corner a session
+TOP_CLOCK_STAGES ?= 4_cts 6_final
+.PHONY: top-clock-report
+top-clock-report:
+	for stage in $(TOP_CLOCK_STAGES); do for corner in slow typical fast; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_clock.tcl RUN_LOG_NAME_STEM=report_clock_$${stage}_$$corner \
+	    TOP_CLOCK_STAGE=$$stage TOP_CLOCK_CORNER=$$corner || exit 1; \
+	done; done

@@ -216,8 +216,13 @@ module hake_east_strip (
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_mark_mid
+    // Taken only with a victim. Unconditional, synthesis merged it with the
+    // match table's register of the same field in the west region, and the
+    // completion index then crossed the die twice.
     always_ff @(posedge clk) begin
-      mark_mid[slice] <= cpl_result[slice][39:35];
+      if (cpl_valid[slice] && cpl_victim[slice]) begin
+        mark_mid[slice] <= cpl_result[slice][39:35];
+      end
     end
 
     // The mark is readable two cycles after the completion

@@ -14,6 +14,8 @@ export TOP_SDC_FILE = $(SDC_FILE)
 SLICE_LEF ?= $(HAKE_ROOT)/build/hake_slice/views/hake_slice.lef
 SLICE_LIB_SLOW ?= $(HAKE_ROOT)/build/hake_slice/views/hake_slice_slow.lib
 SLICE_LIB_FAST ?= $(HAKE_ROOT)/build/hake_slice/views/hake_slice_fast.lib
+# The clock tree hook reads the slice's insertion delay from its slow view
+export SLICE_LIB_SLOW
 REGISTER_FILES = fakeregfile_64x64 fakeregfile_32x46
 REGISTER_FILE_LIBS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(name).lef) $(SLICE_LEF)
@@ -40,13 +42,17 @@ export VERILOG_FILES ?= $(filter-out $(HAKE_ROOT)/rtl/hake_clock_gate.sv,$(sort 
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --blackboxed-module hake_slice
 export SYNTH_HIERARCHICAL = 0
+# Adders are mapped to gates. With the kit's half adders in the netlist,
+# hold repair after the tree stopped on their second output (ODB-1200).
+export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_map.tcl
 export TOP_CELL_MAP = $(TOP_FLOW)/cell_map.v
 
 # Floorplan: west region, the 2 x 2 slice array with its channels, east strip
-export WEST_REGION_WIDTH = 38.88
-export EAST_STRIP_WIDTH = 6.48
+export WEST_REGION_WIDTH = 47.52
+export EAST_STRIP_WIDTH = 12.96
+export EAST_PIN_SPAN = 60.0
 export CHANNEL_LIMIT = 12.0
 export CORE_MARGIN = 2.16
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
@@ -68,16 +74,33 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/keepouts.tcl
+# The registers are held in their parts during the timing-driven placement,
+# u_east's in a block of this height at the middle of the east strip.
+export EAST_BLOCK_HEIGHT = 100
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/flop_guide.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/flop_release.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pin_sides.tcl
 
-# Clock tree: the SDC is read again once the tree is built, so the port budgets follow it
+# Clock tree
+# The register files leave the clock net while the tree is built and hang on
+# the register tree afterwards. The slices stay block sinks, which the tree
+# builder drives early by the insertion delay of their views. The SDC is read
+# again once the tree is built, so the port budgets follow it.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 
-# Routing
+# Routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl
+export SKIP_REPORT_METRICS = 1

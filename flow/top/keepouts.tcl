@@ -21,3 +21,14 @@ set vertical [odb::dbBlockage_create $block $north_west_right $south_west_bottom
 $vertical setSoft
 set horizontal [odb::dbBlockage_create $block $south_west_left $south_west_top $south_east_right $north_west_bottom]
 $horizontal setSoft
+
+# Pins before the placement that decides the scan order. Placed against no
+# pins, the result queue's credit counters and the snoop queue settled in the
+# west region and were stitched there. The flow skips its own placement
+# without pins once every pin is placed, and places the pins once more
+# against this placement in its next step.
+source [file join [file dirname [info script]] pin_sides.tcl]
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+global_placement -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)

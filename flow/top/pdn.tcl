@@ -19,8 +19,10 @@ add_pdn_connect -grid top -layers {M2 M5}
 # Straps over everything
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+# M8 and M9 carry nothing else. At a 5.4 um pitch every 16 um bump pad
+# covers straps of its rail; at 21.6 um eleven of 71 pads covered none.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid top -layers {M5 M6}
 # The default via arrays above M6 stand closer than the deck allows, so the cuts get an explicit pitch.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
