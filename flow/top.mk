@@ -58,3 +58,9 @@ top-clock-report:
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_clock.tcl RUN_LOG_NAME_STEM=report_clock_$${stage}_$$corner \
 	    TOP_CLOCK_STAGE=$$stage TOP_CLOCK_CORNER=$$corner || exit 1; \
 	done; done
+
+# Picture of the routed top for its run record
+.PHONY: top-route-image
+top-route-image:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_image.tcl RUN_LOG_NAME_STEM=route_image \
+	  IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/img/hake_sf_route.png

@@ -37,6 +37,47 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# The tree builder buffered the 46 um from the clk port to the clock mux as a
+# tree of its own, three levels deep, which put the mux's output at 338 ps
+# at SS. The port's driver reaches the mux unbuffered, so those buffers go.
+set port_buffers {}
+set mux_net [$block findNet [lindex $::slice_clocks 0 2]]
+foreach term [$mux_net getITerms] {
+  if {[$term isOutputSignal]} {
+    set mux [$term getInst]
+  }
+}
+set port_net [[$block findBTerm clk] getNet]
+foreach input [$mux getITerms] {
+  if {![$input isInputSignal]} {
+    continue
+  }
+  # back from the mux input through buffers only, to the port's net
+  set path {}
+  set net [$input getNet]
+  while {$net ne "NULL" && $net ne $port_net} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      set path {}
+      break
+    }
+    lappend path [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq $port_net} {
+    lappend port_buffers {*}$path
+  }
+}
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+utl::info FLW 944 "Buffers removed between the clk port and the clock mux: [llength $port_buffers]"
+
 # Each register file gets a copy of the leaf buffer nearest its clock pins,
 # which shares that buffer's input and stands beside the pins, so the macro
 # is clocked with the registers around it and its pins load no leaf. Both
@@ -82,11 +123,15 @@ foreach entry $::register_file_clocks {
   incr count
 }
 # Each slice is clocked early by the insertion delay of its timing view, so
-# that its registers see the clock with the top's. The tap is the buffer of
-# the tree whose output arrival, plus the wire to the slice's pin (Elmore
-# delay on M5 and M6) and two buffer stages, lands nearest to the mean
-# register arrival less that delay. A copy of the tap shares its input and
-# drives a second buffer beside the slice's pin.
+# that its registers see the clock with the top's. The tree's own buffers
+# stand at its H-tree points near the middle of the die, and even its first
+# ones reached the slices at 460 to 550 ps against a target of 314 ps. So
+# each slice gets a chain of its own from the clock mux's output: a buffer
+# beside the mux, one at the crossing of the channels for the east column,
+# and one beside the slice's pin, with more at the pin until the estimate
+# (Elmore delay on M5 and M6, 32 ps a lightly loaded stage) comes within
+# half a stage of the target.
+
 # Arrivals are read in functional mode. The flow SDC leaves the clock mux's
 # select free, and the select's input delay then reaches every clock pin as
 # a data arrival (a mean of 1535 ps against 601 ps of clock).
@@ -120,80 +165,126 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set mean [expr {$total / $registers}]
 set target [expr {$mean - $insertion}]
-utl::info FLW 937 [format "Registers' mean clock arrival %.1f ps, slice insertion delay %.1f ps, slice pin target %.1f ps" \
-  $mean $insertion $target]
 
-set taps {}
+set root_net [$block findNet [lindex $::slice_clocks 0 2]]
+if {$root_net eq "NULL"} {
+  utl::error FLW 938 "Net [lindex $::slice_clocks 0 2] of the slices' clock pins is gone after the tree."
+}
+set root_output ""
+foreach term [$root_net getITerms] {
+  if {[$term isOutputSignal]} {
+    set root_output $term
+  }
+}
+if {$root_output eq ""} {
+  utl::error FLW 939 "No driver on [$root_net getName]."
+}
+set root_arrival [pin_arrival $root_output]
+lassign [[$root_output getInst] getLocation] root_x root_y
+utl::info FLW 937 [format "Registers' mean clock arrival %.1f ps, slice insertion delay %.1f ps, slice pin target %.1f ps, clock root %s at %.1f ps" \
+  $mean $insertion $target [[$root_output getInst] getName] $root_arrival]
+
+# middle of the horizontal channel, between the rows of slices
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
 foreach entry $::slice_clocks {
-  set net [$block findNet [lindex $entry 2]]
-  if {$net eq "NULL"} {
-    utl::error FLW 938 "Net [lindex $entry 2] of the slices' clock pins is gone after the tree."
+  set box [[$block findInst [lindex $entry 0]] getBBox]
+  if {[$box yMin] > $root_y} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax])}]
   }
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $taps $inst] >= 0} {
-        continue
-      }
-      lappend taps $inst
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
-    }
-  }
-  break
+}
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+
+set stage_ps 32.0
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+proc wire_ps {from to dbu} {
+  set ohm_per_um 15.6
+  set ff_per_um 0.17
+  set load_ff 2.0
+  set length [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
+  return [expr {1e-3 * $ohm_per_um * $length * (0.5 * $ff_per_um * $length + $load_ff)}]
 }
 
-set wire_ohm_per_um 15.6
-set wire_ff_per_um 0.17
-set buffer_pin_ff 2.0
-set stages_ps 75.0
 set count 0
 foreach entry $::slice_clocks {
   lassign $entry name pin_name net_name
   set pin [[$block findInst $name] findITerm $pin_name]
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
-  foreach candidate $taps {
-    lassign [$candidate getLocation] tap_x tap_y
-    set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set delay [expr {1e-3 * $wire_ohm_per_um * $length * (0.5 * $wire_ff_per_um * $length + $buffer_pin_ff) + $stages_ps}]
-    set miss [expr {abs([pin_arrival [$candidate findITerm Y]] + $delay - $target)}]
-    if {$nearest eq "" || $miss < $best} {
-      set nearest $candidate
-      set best $miss
-      set best_length $length
-      set best_delay $delay
-    }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set beside [list [expr {$pin_x - round(2.0 * $dbu)}] $pin_y]
+  set points [list [list $root_x $root_y]]
+  if {abs($pin_x - $root_x) > 60 * $dbu} {
+    lappend points [list [expr {($root_x + [lindex $beside 0]) / 2}] $channel_y]
+    lappend points [list [lindex $beside 0] $channel_y]
   }
-  if {$nearest eq ""} {
-    utl::error FLW 939 "No tap found for $name."
+  lappend points $beside
+  set estimate $root_arrival
+  set previous [list $root_x $root_y]
+  foreach point $points {
+    set estimate [expr {$estimate + $stage_ps + [wire_ps $previous $point $dbu]}]
+    set previous $point
   }
-  set master [$nearest getMaster]
-  set copy [odb::dbInst_create $block $master clkbuf_slice_$count]
-  set wire [odb::dbNet_create $block clknet_slice_$count]
-  $wire setSigType CLOCK
-  [$copy findITerm A] connect [[$nearest findITerm A] getNet]
-  [$copy findITerm Y] connect $wire
-  $copy setLocation {*}[$nearest getLocation]
-  $copy setPlacementStatus PLACED
-  set driver [odb::dbInst_create $block $master clkbuf_slice_${count}_pin]
-  set net [odb::dbNet_create $block clknet_slice_${count}_pin]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $wire
-  [$driver findITerm Y] connect $net
-  $pin connect $net
-  # Slice pins face west, so the pin buffer stands 2 um west of the pin.
-  $driver setLocation [expr {$x - round(2.0 * $dbu)}] $y
-  $driver setPlacementStatus PLACED
-  utl::info FLW 943 [format "%s/%s from a copy of %s (%.1f ps, %.1f um, %.1f ps to the pin)" $name $pin_name \
-    [$nearest getName] [pin_arrival [$nearest findITerm Y]] $best_length $best_delay]
+  while {$estimate < $target - $stage_ps / 2} {
+    lappend points $beside
+    set estimate [expr {$estimate + $stage_ps}]
+  }
+
+  set input $root_net
+  set stage 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $master clkbuf_slice_${count}_$stage]
+    set net [odb::dbNet_create $block clknet_slice_${count}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    set input $net
+    incr stage
+  }
+  $pin connect $input
+  utl::info FLW 943 [format "%s/%s from %s through %d buffers, estimated at %.1f ps" $name $pin_name \
+    [$root_net getName] [llength $points] $estimate]
   incr count
 }
+
+# The slices' registers still land later than the top's: the mux's output
+# comes at about 150 ps and the chains add 80 to 170 ps, against a target of
+# the registers' mean less the slice's 314 ps. So the rest of the tree moves
+# back by whole stages, a chain of buffers beside the mux between its output
+# and every load that is not a slice chain, until the mean of the slices'
+# registers and that of the top's own lie within half a stage.
+estimate_parasitics -placement
+set slice_mean 0.0
+foreach entry $::slice_clocks {
+  set slice_mean [expr {$slice_mean + [pin_arrival [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]]] + $insertion}]
+}
+set slice_mean [expr {$slice_mean / [llength $::slice_clocks]}]
+set stages [expr {max(0, int(round(($slice_mean - $mean) / $stage_ps)))}]
+set loads {}
+foreach term [$root_net getITerms] {
+  if {[$term isInputSignal] && ![string match clkbuf_slice_* [[$term getInst] getName]]} {
+    lappend loads $term
+  }
+}
+set input $root_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $master clkbuf_root_delay_$stage]
+  set net [odb::dbNet_create $block clknet_root_delay_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $root_x $root_y
+  $buffer setPlacementStatus PLACED
+  set input $net
+}
+foreach term $loads {
+  $term disconnect
+  $term connect $input
+}
+utl::info FLW 945 [format "Slices' registers at %.1f ps against the top's %.1f ps: %d stages between the mux and the rest of the tree" \
+  $slice_mean $mean $stages]
 
 global_connect
 detailed_placement

@@ -1,8 +1,7 @@
-# Picture of the routed slice for the run record (make slice-route-report)
-read_db $::env(RESULTS_DIR)/6_final.odb
-set png [file normalize [file join [file dirname [info script]] .. .. runs img hake_slice_route.png]]
-
-# Signal and clock wiring over the cells, without fill and supply nets
+# Picture of a routed level for its run record: signal and clock wiring over
+# the cells, without fill and supply nets (IMAGE_DB, IMAGE_PNG)
+read_db $::env(IMAGE_DB)
+file mkdir [file dirname $::env(IMAGE_PNG)]
 gui::show [join [list \
   "gui::set_display_controls * visible false" \
   "gui::set_display_controls Layers/* visible true" \
@@ -14,4 +13,4 @@ gui::show [join [list \
   "gui::set_display_controls {Shape Types/*} visible true" \
   "gui::set_display_controls {Misc/Scale bar} visible true" \
   "gui::fit" \
-  "save_image -width 1400 $png"] "\n"] false
+  "save_image -width 1400 $::env(IMAGE_PNG)"] "\n"] false

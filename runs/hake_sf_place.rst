@@ -1,0 +1,181 @@
+Top placement and clock tree
+============================
+
+The top was placed on the rebuilt slice views at -276.8 ps (commit 0aefde2),
+with every miss inside the east strip. These runs moved it to +14.5 ps at SS
+after placement (commit 70b1b80) and then built its clock tree. All slacks are
+at SS in ``func`` with placement parasitics. Placement figures use ideal
+clocks, and the clock tree figures use the propagated tree.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+     - What the report showed
+   * - A (0aefde2)
+     - east pins along the whole east edge, east strip 6.48 um
+     - -276.8
+     - -14,082
+     - ``u_east.cpl_valid`` to ``read_pointer`` through the west region
+   * - B
+     - east pins in the middle 60 um of the edge, pins placed before the
+       first placement, east strip 19.44 um
+     - -1,313.6
+     - -638,524
+     - west logic pulled into the wide strip: 9,994 cells there against
+       3,304, among them 360 match-table and 46 APB registers
+   * - C
+     - as B with the 6.48 um strip
+     - -317.2
+     - -36,099
+     - the snoop half of ``u_east`` (276 snoop-queue and 160 mark registers)
+       and its result counters placed in the west region
+   * - D
+     - registers held during placement, 6.48 um strip
+     - failed
+     -
+     - ``[CRITICAL RSZ-2008] buffering pin input339/Y: wire step options
+       empty``, with registers stacked on one point
+   * - E
+     - registers held, west region 47.52 um, east strip 12.96 um
+     - failed
+     -
+     - ``[ERROR GPL-0305] RePlAce diverged during gradient descent``
+   * - F
+     - as E, moved registers spread over their own sites
+     - -140.5
+     - -28,411
+     - 395 of the 400 worst endpoints start at ``u_east.mark_mid``
+   * - G (70b1b80)
+     - as F, ``mark_mid`` taken only with a victim, adders mapped to gates
+     - +14.5
+     - 0
+     - two slice pins under the 60 ps macro target (below)
+
+Run A stitched its scan chains and placed its first cells against no pins at
+all, and the pin placer then put the result and snoop pins at the north end
+of the east edge. In B and C every pin stands before the first placement,
+and the east pins take the middle of the edge, where the horizontal channel
+meets the strip. That alone did not keep ``u_east`` together. A wide strip
+took in logic that belonged west:
+
+::
+
+   part        cells repeaters    area um2  utilization
+   west        27369      4786      5589.8        46.2%
+   channels     3183      2692       765.0        11.1%
+   east         9994      3359      1548.6        28.8%
+   worst slack -1313.6 ps
+
+and a narrow one left the control of the result queue in the west region,
+so the worst path crossed the die three times (C, coordinates in um):
+
+::
+
+   u_east.cpl_valid[3]   x  39.0  y 139.1
+   _34916_ (AND3x1)      x 356.0  y 140.7
+   _34919_ (AO21x1)      x  35.4  y 204.1
+   _53810_ (AND3x1)      x 361.9  y  86.4   -> u_east.res_data[27]  -317.2 ps
+
+Fences fail with the slices' placement blockages (GPL-0304, see the plan),
+and an inclusive region takes its area from every other cell
+(``[ERROR GPL-0301] Utilization inf % exceeds 100%``). So from D on, the
+registers are held during the timing-driven placement
+(``flow/top/flop_guide.tcl``): those of ``u_east`` in a block at the middle
+of the east strip, the others in the west region, and global placement
+places only the logic between them. Held registers stacked on one point
+broke the timing repair inside placement (D), and with the 38.88 um west
+region, whose free area at the target density was nearly used up, the
+placer diverged (E). Spreading the moved registers over their own sites and
+a 47.52 um west region gave F.
+
+In F almost every failing path started at ``u_east.mark_mid``. Synthesis had
+merged that register with the match table's register of the same completion
+field, since both took the same input every cycle, and the merged register
+sat in the east strip while its loads, behind buffers of fanout 60, sat in
+the west:
+
+::
+
+   u_east.mark_mid[15]$_DFF_P_/QN    105.8  105.8
+   place14310/Y  (BUFx6f)            145.2  251.0
+   place14309/Y  (BUFx6f)             97.9  348.9
+   place14308/Y  (BUFx6f)            120.1  469.0
+   place14307/Y  (BUFx5, fanout 60)  106.9  575.9
+   ...
+   u_core_regs.error_index[1]/D            1244.0   slack -140.5
+
+The east strip now takes the field only with a victim, the one cycle in which
+it is read, so the two registers differ. The bench, coverage and the top's
+mutant draw were unchanged (28 of 30, 19 of 20). Synthesis also maps adders
+to gates since G, for the clock tree's sake (below). G placed with every
+path met:
+
+::
+
+   part        cells repeaters    area um2  utilization
+   west        28551      3203      5147.1        39.8%
+   channels     1553      1538       134.3         1.9%
+   east         5782      1365       891.9        24.7%
+   worst slack 14.5 ps
+   total negative slack 0.0 ps
+
+Two slice outputs miss the specification's 60 ps around a macro. Both are
+``init_done`` of the east column, which crosses the die to the BIST
+controller:
+
+::
+
+   14.5  u_slice_3/init_done -> u_bist.phase[2]  10 stages
+   22.0  u_slice_1/init_done -> u_bist.phase[2]   9 stages
+
+Clock tree
+----------
+
+The first tree on G's placement put the slices and the 109 clock gates on
+the tree builder's macro tree and balanced it against the register tree
+with 24 delay buffers. The registers' mean arrival came out at 966 ps, and
+after the tree the worst setup slack was -1,236 ps. Hold repair then stopped
+with ``[ERROR ODB-1200] InsertBufferBeforeLoads: Load pin '_63441_/SN' is not
+connected to net '_06986_'``, where SN is the second output of a half adder.
+Synthesis has mapped adders to gates since.
+
+From then on the slices and the register files leave the clock net while the
+tree is built (``flow/top/pre_cts.tcl``), and ``flow/top/post_cts.tcl``
+hangs them back:
+
+* The register files take copies of their nearest leaf buffers, 3.8 to 7.9
+  um away.
+* The tree builder had buffered the 46 um between the ``clk`` port and the
+  clock mux as a tree of three levels, which put the mux output at 338 ps.
+  Those four buffers are removed, and the mux output comes at 148.5 ps.
+* Each slice takes a chain of its own from the mux output. The tree's own
+  buffers stand at its H-tree points near the middle of the die, and taps on
+  them reached the slices at 460 to 550 ps.
+* The rest of the tree then moves back by whole stages until the slices'
+  registers (pin arrival plus the view's 313.7 ps) and the top's own
+  registers share their mean.
+
+Arrivals are read in ``func``. The flow SDC leaves the mux select free, and
+the select's input delay then reaches every clock pin as a data arrival (a
+mean of 1,535 ps against 601 ps of clock). The run that followed:
+
+::
+
+   [INFO FLW-0937] Registers' mean clock arrival 493.1 ps, slice insertion delay 313.7 ps,
+                   slice pin target 179.4 ps, clock root u_core_clock_mux at 148.5 ps
+   [INFO FLW-0945] Slices' registers at 677.7 ps against the top's 493.1 ps:
+                   6 stages between the mux and the rest of the tree
+
+Before repair the worst ``func`` slack at SS was -119.6 ps, again on the
+``init_done`` paths of the east column. After repair at SS and FF the flow's
+own report read -220.5 ps setup and +19.3 ps hold, with 5,883 hold buffers.
+The flow SDC times ``scan_en`` against ``clk`` so that repair buffers it,
+and those paths to the SE pins of 6,193 endpoints led the repair, while the
+``func`` paths into the BIST controller stayed at -119.6 ps. This is open.

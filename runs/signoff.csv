@@ -1,0 +1,19 @@
+name,figure,value
+hake_slice,bench_bist_cycles,2826
+hake_slice,bench_idle_latency_cycles,10
+hake_slice,bench_requests_per_cycle,0.978
+hake_slice,bench_requests_per_cycle_device_only,0.961
+hake_slice,bench_workload_window_end_ns,19402
+hake_slice,bench_workload_window_start_ns,14698
+hake_slice,cell_area_um2,1995.78
+hake_slice,core_area_um2,19170.9
+hake_slice,die_area_um2,19775.6
+hake_slice,excepted_endpoints,0
+hake_slice,exceptions,5
+hake_slice,hold_slack_ns,0.011012
+hake_slice,period_ns,1.176
+hake_slice,power_mw,78.8832
+hake_slice,setup_slack_ns,0.019403
+hake_slice,synth_cells,11945
+hake_slice,timed_endpoints,12335
+hake_slice,wire_length_um,166443
