@@ -48,3 +48,16 @@ $(FLAT_SESSIONS): flat-session-%:
 	  -slice_netlist $(FLAT_SLICE_NETLIST) -slice_spef $(FLAT_SLICE_SPEF_$(flat_corner)) \
 	  -slice_lib $(FLAT_SLICE_VIEWS)/hake_slice_$(flat_corner).lib -max_unannotated $(FLAT_MAX_UNANNOTATED) \
 	  -out $(FLAT_WORK)/$(subst -,_,$*).dict > $(FLAT_WORK)/$(subst -,_,$*).log 2>&1
+
+# The script on a bad input: the slice's SPEF with 20 nets cut out must fail
+# the slice's own session for its nets without parasitics
+.PHONY: flat-timing-fails
+flat-timing-fails:
+	mkdir -p $(FLAT_WORK)-fails
+	awk '/^\*D_NET/ { cut = (++nets <= 20) } /^\*END/ { if (cut) { cut = 0; next } } !cut' \
+	  $(FLAT_SLICE_SPEF) > $(FLAT_WORK)-fails/cut.spef
+	! scripts/flat_timing.tcl -view slice -mode func -corner slow -slice_netlist $(FLAT_SLICE_NETLIST) \
+	  -slice_spef $(FLAT_WORK)-fails/cut.spef -max_unannotated $(FLAT_MAX_UNANNOTATED) \
+	  -out $(FLAT_WORK)-fails/slice.dict > $(FLAT_WORK)-fails/slice.log 2>&1
+	tail -1 $(FLAT_WORK)-fails/slice.log
+	grep -q "^flat_timing: FAIL, .*without parasitics" $(FLAT_WORK)-fails/slice.log

@@ -173,6 +173,25 @@ mean of 1,535 ps against 601 ps of clock). The run that followed:
    [INFO FLW-0945] Slices' registers at 677.7 ps against the top's 493.1 ps:
                    6 stages between the mux and the rest of the tree
 
+The own clock report (``make top-clock-report``, ``runs/hake_sf_clock_4_cts_slow.txt``)
+measured the built tree at SS in ``func``:
+
+::
+
+   registers, free clock          1603    634.5    659.1    679.8       37.3
+   registers, gated clock         4756    641.0    664.6    700.9       96.9
+   register file clock pins          6    684.1    691.6    697.6       58.4
+   slice clk pins                    4    296.5    355.0    413.5       27.3
+   insertion delay (mean over the flops)     663.2
+   skew over the flops                        66.4
+     slice            pin early  pin late     ahead flops min   flops max   from mean
+     u_slice_0            254.2     297.8     365.4     490.9       611.5 -172.3..-51.7
+     u_slice_1            357.7     413.5     249.8     594.3       727.1 -68.9..+63.9
+
+The delay stages balance the mean of all four slices, so the west column's
+registers land about 110 ps ahead of the east column's. Each chain should
+take its own stages; that is open.
+
 Before repair the worst ``func`` slack at SS was -119.6 ps, again on the
 ``init_done`` paths of the east column. After repair at SS and FF the flow's
 own report read -220.5 ps setup and +19.3 ps hold, with 5,883 hold buffers.

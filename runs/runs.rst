@@ -89,3 +89,59 @@ placement figures use placement parasitics and ideal clocks.
      - ``hake_sf_place_report.txt``; every macro and slice pin keeps at least
        82 ps, and the misses now lie inside the east strip, whose logic is
        spread along its 272 um height
+   * - slice final pass and whole sign-off run
+     - 20c438b (slice built at ade7dd1)
+     - ``hake_slice``
+     - GDS, views, whole sign-off run: ``SIGNOFF PASS``
+     - +19.4 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,171 core
+     - ``signoff.csv``
+   * - top, east pins in the middle, 19.44 um east strip (trial B)
+     - working tree before 70b1b80
+     - ``hake_sf``
+     - detailed placement
+     - -1,313.6
+     - -638,524
+     - not run
+     - not run
+     - not run
+     - 374.3 x 272.4 um core
+     - `Top placement and clock tree <hake_sf_place.rst>`_
+   * - top, the same with a 6.48 um east strip (trial C)
+     - working tree before 70b1b80
+     - ``hake_sf``
+     - detailed placement
+     - -317.2
+     - -36,099
+     - not run
+     - not run
+     - not run
+     - 361.3 x 272.4 um core
+     - `Top placement and clock tree <hake_sf_place.rst>`_
+   * - top, registers held during placement (trial F)
+     - working tree before 70b1b80
+     - ``hake_sf``
+     - detailed placement
+     - -140.5
+     - -28,411
+     - not run
+     - not run
+     - not run
+     - 376.4 x 272.4 um core
+     - `Top placement and clock tree <hake_sf_place.rst>`_
+   * - top, placement and clock tree
+     - 70b1b80 (tree hooks of 20c438b)
+     - ``hake_sf``
+     - placement (+14.5, TNS 0), clock tree, global routing failed with 7
+       overflows (GRT-0116)
+     - -119.6 (``func`` after the tree)
+     - -708 (``func`` before repair)
+     - +19.3 (flow, after the tree)
+     - 7 (M4 3, M6 4)
+     - not run
+     - 376.4 x 272.4 um core
+     - `Top placement and clock tree <hake_sf_place.rst>`_

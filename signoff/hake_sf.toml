@@ -1,4 +1,4 @@
-include = "signoff/hake_sf.limits.toml"
+include = ["signoff/hake_sf.limits.toml", "signoff/hake_sf.power.toml"]
 design = "designs/hake_sf.json"
 patience = 4
 

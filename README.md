@@ -12,12 +12,11 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_slice_route.png" width="320" alt="Routed slice partition">
 
-The design is **not signed off**. The slice figures below come from the
-routed slice before the last RTL change (the `cpl_next` notice, which moves
-the top's completion count off the wires across the die). A rebuild of the
-slice on that RTL from a clean clone at commit 0aefde2 routed with no
-violation at +18.5 ps setup slack at SS in the flow's own report; its whole
-sign-off run has not been repeated. Every miss stands in
+The design is **not signed off** as a whole. The slice partition passes its
+whole sign-off run (`SIGNOFF PASS hake_slice`, 28 checks, at commit 20c438b
+on the slice built by the flow files of commit ade7dd1). The top is placed
+with every path met at SS and has its clock tree, and its routing, GDS and
+whole sign-off run are open. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -25,30 +24,34 @@ sign-off run has not been repeated. Every miss stands in
 Figures name the run that made them; the runs are listed in
 [runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
-Bench figures come from `signoff run signoff/hake_sf.toml --only bench` at
-commit 068c297; slice figures from the whole run `signoff run
-signoff/hake_slice.toml` on the routed slice built by the flow files of commit 856c88d (slice RTL unchanged since cb81ab6) and the
-report scripts of the slice flow.
+Bench, coverage and mutant figures come from `signoff run
+signoff/hake_sf.toml --only design,bench,coverage,mutants` at commit 70b1b80;
+slice figures from the whole run `signoff run signoff/hake_slice.toml` at
+commit 20c438b (recorded in [runs/signoff.csv](runs/signoff.csv)); top
+figures from the flow's own reports of the build at commit 70b1b80, recorded
+in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, spread addresses | at least 0.95 requests per cycle | 0.978 (device only 0.961) | bench `test=workload` |
 | Idle latency, west request to east result | at most 10 cycles | 10 | bench `test=latency` |
 | BIST of every macro at 850 MHz | under 6,000 cycles, failing macro named | 2,826 cycles, planted faults named | bench `test=bist` |
-| Slice setup, SS, routed, 3 modes | slack at least 0 | +33 ps | slice whole run |
-| Slice hold, FF, routed | slack at least 0 | +6.9 ps (final pass on the cpl_next RTL: +11.0 ps, setup +19.4 ps, IR 0.33 %, whole run OPEN on mutants, gatesim and record only) | slice whole run, commit ade7dd1 |
-| Paths into or out of a way macro, func, SS | at least 60 ps | at least 76.8 ps (routed) | slice route report |
-| Slice static IR drop | at most 0.5 % (slice share of 3 %) | 0.49 % | slice whole run |
-| Slice DRC and LVS | clean | clean | slice whole run |
-| SLVT share | at most 25 % per level | 0 % (slice); top not measured on its final netlist | `make check-vt` |
+| Slice setup, SS, routed, 3 modes | slack at least 0 | +19.4 ps | slice whole run |
+| Slice hold, every corner, routed | slack at least 0 | +11.0 ps (FF) | slice whole run |
+| Paths into or out of a way macro, func, SS | at least 60 ps | at least 93.7 ps (routed) | slice route report |
+| Slice static IR drop | at most 0.5 % (slice share of 3 %) | 0.33 % | slice whole run |
+| Slice DRC, LVS, gate-level runs, equivalence, crossings | clean | clean | slice whole run |
+| SLVT share | at most 25 % per level | 0 % at both levels (top on its placed netlist) | `make check-vt`, top place report |
 | Slice starting utilization | 53 % | 53.7 % at the floorplan | `make slice-check-floorplan` |
-| Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops, shift simulated | `scripts/scan_shift_sim.sh` |
-| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI `ci-bench-top` |
-| Line and branch coverage | 90 % | 100 % lines, 99.7 % branches | `--only coverage` |
-| Top setup at SS, placed | within about 5 % of 1.176 ns | -276.8 ps on the rebuilt slice views (-400.7 ps before the `cpl_next` change); the misses lie inside the east strip | top place, clean clone at 0aefde2 |
-| Paths into or out of a macro or slice at the top, func, SS, placed | at least 60 ps | at least 82.3 ps | top place, clean clone at 0aefde2 |
+| Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops; top 12 x 542 flops; all 28 chains of the placed top with its slices shift correctly | `make check-scan` on the placed top, commit 70b1b80 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; slice 28 of 30 and 18 of 20 | CI `ci-bench-top`, slice whole run |
+| Line and branch coverage | 90 % | 100 % lines, 99.7 % branches (top); 100 % and 100 % (slice) | `--only coverage` |
+| Top setup at SS, placed | within about 5 % of 1.176 ns | +14.5 ps, no failing endpoint | top place, commit 70b1b80 |
+| Paths into or out of a macro or slice at the top, func, SS, placed | at least 60 ps | 14.5 and 22.0 ps on two slice pins (`init_done` of the east column), every other pin at least 164 ps | top place, commit 70b1b80 |
+| Top setup at SS after the clock tree | slack at least 0 | -119.6 ps (`init_done` into the BIST controller) | top clock tree, commit 20c438b |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
-| Flat timing across both levels | closes in all three modes | not run yet | |
+| Top routing, GDS, IR drop, whole run | clean | open | |
+| Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
 [runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
@@ -62,13 +65,14 @@ the plan ([doc/plan.rst](doc/plan.rst)) and its review table
 messages and of the pipeline ([doc/model_check.rst](doc/model_check.rst)),
 the RTL of both levels at full size, the reference model and the
 self-checking testbench (twelve runs), the constraints of both levels by mode,
-the slice flow to GDS with its views, the first whole sign-off run of the
-slice, and the project's own checks of the targets that sign-off does not
-measure.
+the slice flow to GDS with its views and its whole sign-off run (PASS), the
+top placed within the period at SS, and the project's own checks of the
+targets that sign-off does not measure.
 
-Open: the top's placement within 5 % of the period, its clock tree, routing,
-GDS and whole run, flat timing across both levels, and the slice misses in
-[signoff/pending](signoff/pending). RTL freeze has not been declared.
+Open: the top's setup after the clock tree, its routing, GDS, IR drop and
+whole run, flat timing across both levels, the two slice pins under the
+macro target, and RTL freeze, which has not been declared. Each is a row of
+[signoff/pending](signoff/pending).
 
 ## Using it
 
@@ -84,9 +88,11 @@ the top's synthesis with `signoff run --early`. It ends with a line
 
 Other targets: `make model` (the Murphi models, which need the Debian package
 `rumur`), `make -f flow/slice.mk slice-final slice-views` (the slice to GDS,
-LEF and Liberty), `make -f flow/top.mk top-place`, and `make check-all` (the
-project's own checks, each with a `-fails` target that shows it failing on a
-bad input from `tests/cases/`).
+LEF and Liberty), `make top-place` and `make top-final` (the top through
+placement, or to GDS), `make flat-timing` (both levels flat, every mode at SS
+and FF), `make top-power-sources` (the bump feed points for sign-off's IR
+check), and `make check-all` (the project's own checks, each with a `-fails`
+target that shows it failing on a bad input from `tests/cases/`).
 
 Tools the project needs, all on the machine's PATH: `signoff` (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
