@@ -570,6 +570,28 @@ channel's east half stays free for the clock and for repair. These counts
 rest on a stand-in slice abstract with the slice's outline and pins, and the
 top's global route must confirm them once the slice's own abstract exists.
 
+Top clock tree and routing
+--------------------------
+
+The top's tree starts at the core clock mux next to the ``clk`` port. The
+tree builder builds it for the top's registers and clock gates alone. The
+slices and the register files are taken off the clock net first, because
+the builder would balance them on a tree of their own with chains of delay
+buffers (a mean arrival of 966 ps at the registers). Afterwards each
+register file hangs on a copy of its nearest leaf buffer. Each slice gets a
+chain of its own from the mux output: a BUFx12 beside the mux, two along the
+horizontal channel for the east column, and one beside the slice's ``clk``
+pin. The slice's view carries 313.7 ps of insertion at SS, so the rest of
+the tree then moves back by whole stages behind the mux until the slices'
+registers and the top's share their mean arrival. The buffers that the
+builder put between the port and the mux are removed, since the port's
+driver reaches the mux directly. All arrivals are read in ``func``, where
+the mux's select is constant.
+
+Global routing runs on M2 to M7 at a 10 % layer adjustment. At the
+platform's 25 % it left seven overflows around the east strip's block at an
+overall usage of 22.5 %. M8 and M9 carry only power.
+
 Slice clock tree, routing and views
 -----------------------------------
 

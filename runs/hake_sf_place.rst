@@ -198,3 +198,36 @@ own report read -220.5 ps setup and +19.3 ps hold, with 5,883 hold buffers.
 The flow SDC times ``scan_en`` against ``clk`` so that repair buffers it,
 and those paths to the SE pins of 6,193 endpoints led the repair, while the
 ``func`` paths into the BIST controller stayed at -119.6 ps. This is open.
+
+Global routing
+--------------
+
+At the platform's 25 % layer adjustment, global routing on M2 to M7 left
+seven overflows after 30 extra iterations, all around the east strip's
+block and the east slices' completion pins (x 320 to 380 um, y 80 to 200 um),
+at an overall usage of 22.5 %:
+
+::
+
+   M4              679732        209338           30.80%             1 /  0 /  3
+   M6             1114091        179289           16.09%             1 /  0 /  4
+   Total          5764444       1299174           22.54%             2 /  0 /  7
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+At 10 % (``flow/top/pre_grt.tcl``) it routed with no overflow and 729,503 um
+of wire, with timing repair after global routing left out
+(``SKIP_INCREMENTAL_REPAIR``). Timing on the global routes, ``func``, SS
+setup and FF hold in one session:
+
+::
+
+   worst slack max -132.8      (u_bist.phase[0], init_done of the east column)
+   worst slack min -20.0
+   tns max -939.7
+   max slew: 30 pins over 320 ps, the worst on the clock muxes' select and
+   test-clock pins (up to 1,106 ps; held constant in func) and on a clone of
+   the core clock mux that setup repair made after the tree
+
+Detailed routing then started from this database.
+

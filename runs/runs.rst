@@ -136,12 +136,12 @@ placement figures use placement parasitics and ideal clocks.
    * - top, placement and clock tree
      - 70b1b80 (tree hooks of 20c438b)
      - ``hake_sf``
-     - placement (+14.5, TNS 0), clock tree, global routing failed with 7
-       overflows (GRT-0116)
-     - -119.6 (``func`` after the tree)
-     - -708 (``func`` before repair)
-     - +19.3 (flow, after the tree)
-     - 7 (M4 3, M6 4)
+     - placement (+14.5, TNS 0), clock tree, global routing: 7 overflows at
+       25 % layer adjustment (GRT-0116), none at 10 %
+     - -132.8 (``func``, global routes)
+     - -940 (``func``, global routes)
+     - -20.0 (``func`` at FF, global routes)
+     - 0 at 10 % (7 at 25 %)
      - not run
      - 376.4 x 272.4 um core
      - `Top placement and clock tree <hake_sf_place.rst>`_

@@ -127,8 +127,8 @@ foreach entry $::register_file_clocks {
 # stand at its H-tree points near the middle of the die, and even its first
 # ones reached the slices at 460 to 550 ps against a target of 314 ps. So
 # each slice gets a chain of its own from the clock mux's output: a buffer
-# beside the mux, one at the crossing of the channels for the east column,
-# and one beside the slice's pin, with more at the pin until the estimate
+# beside the mux, two along the horizontal channel for the east column, and
+# one beside the slice's pin, with more at the pin until the estimate
 # (Elmore delay on M5 and M6, 32 ps a lightly loaded stage) comes within
 # half a stage of the target.
 

@@ -15,8 +15,8 @@ at the SS corner, with memory BIST over APB and scan.
 The design is **not signed off** as a whole. The slice partition passes its
 whole sign-off run (`SIGNOFF PASS hake_slice`, 28 checks, at commit 20c438b
 on the slice built by the flow files of commit ade7dd1). The top is placed
-with every path met at SS and has its clock tree, and its routing, GDS and
-whole sign-off run are open. Every miss stands in
+with every path met at SS, has its clock tree and routes globally with no
+overflow. Its detailed routing, GDS and whole sign-off run are open. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -48,9 +48,11 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Line and branch coverage | 90 % | 100 % lines, 99.7 % branches (top); 100 % and 100 % (slice) | `--only coverage` |
 | Top setup at SS, placed | within about 5 % of 1.176 ns | +14.5 ps, no failing endpoint | top place, commit 70b1b80 |
 | Paths into or out of a macro or slice at the top, func, SS, placed | at least 60 ps | 14.5 and 22.0 ps on two slice pins (`init_done` of the east column), every other pin at least 164 ps | top place, commit 70b1b80 |
-| Top setup at SS after the clock tree | slack at least 0 | -119.6 ps (`init_done` into the BIST controller) | top clock tree, commit 20c438b |
+| Top setup at SS after the clock tree | slack at least 0 | -119.6 ps after the tree, -132.8 ps on the global routes (`init_done` of the east column into the BIST controller); hold at FF -20.0 ps on the global routes | top clock tree and global route, commit 795a88a |
+| Top clock tree | skew and insertion measured | insertion 663 ps, skew over the flops 66 ps at SS; the west column's slices 110 ps ahead of the east column's | `make top-clock-report`, commit 795a88a |
+| Top global routing, M2 to M7 | no overflow | none at a 10 % layer adjustment (7 at the platform's 25 %), 729,503 um of wire | top global route, commit 795a88a |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
-| Top routing, GDS, IR drop, whole run | clean | open | |
+| Top detailed routing, GDS, IR drop, whole run | clean | open: detailed routing was still running when these records were written | |
 | Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
@@ -66,11 +68,11 @@ messages and of the pipeline ([doc/model_check.rst](doc/model_check.rst)),
 the RTL of both levels at full size, the reference model and the
 self-checking testbench (twelve runs), the constraints of both levels by mode,
 the slice flow to GDS with its views and its whole sign-off run (PASS), the
-top placed within the period at SS, and the project's own checks of the
-targets that sign-off does not measure.
+top placed within the period at SS, and the top's clock tree and global routing,
+and the project's own checks of the targets that sign-off does not measure.
 
-Open: the top's setup after the clock tree, its routing, GDS, IR drop and
-whole run, flat timing across both levels, the two slice pins under the
+Open: the top's setup after the clock tree, its detailed routing, GDS, IR
+drop and whole run, flat timing across both levels, the two slice pins under the
 macro target, and RTL freeze, which has not been declared. Each is a row of
 [signoff/pending](signoff/pending).
 
