@@ -12,3 +12,9 @@ set_input_delay {*}$core_clock -min 0 [get_ports {test_mode scan_en}]
 # registers the clk to pclk bound would count the core tree's mean arrival into
 # their input delay, and no mode times them there, so they are left out.
 set_false_path -setup -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
+# In shift the test inputs have half of the 10 ns scan period, and in func
+# and bist they are constant, so here their setup counts over two core
+# periods. At one, setup repair after the clock tree chased their paths to
+# 6,193 SE pins and never reached the functional paths.
+set_multicycle_path -setup 2 -from [get_ports {test_mode scan_en}]
+set_multicycle_path -hold 1 -from [get_ports {test_mode scan_en}]

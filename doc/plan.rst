@@ -582,11 +582,18 @@ register file hangs on a copy of its nearest leaf buffer. Each slice gets a
 chain of its own from the mux output: a BUFx12 beside the mux, two along the
 horizontal channel for the east column, and one beside the slice's ``clk``
 pin. The slice's view carries 313.7 ps of insertion at SS, so the rest of
-the tree then moves back by whole stages behind the mux until the slices'
-registers and the top's share their mean arrival. The buffers that the
+the tree then moves back by whole stages behind the mux until its registers
+meet the latest slice's, and each earlier slice takes stages of its own
+beside its pin. The buffers that the
 builder put between the port and the mux are removed, since the port's
 driver reaches the mux directly. All arrivals are read in ``func``, where
 the mux's select is constant.
+
+The east strip also relays the slices' ``init_done`` to the BIST controller
+and the core registers. The east column's pins are 330 um from them, which
+with the logic behind them took more than a cycle (-132.8 ps after the
+tree), so the relay registers stand next to those pins and the signals cross
+the die in a cycle of their own.
 
 Global routing runs on M2 to M7 at a 10 % layer adjustment. At the
 platform's 25 % it left seven overflows around the east strip's block at an

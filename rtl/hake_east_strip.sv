@@ -29,7 +29,11 @@ module hake_east_strip (
 
   // Protocol errors
   output logic                   res_credit_overflow,
-  output logic                   snp_credit_overflow
+  output logic                   snp_credit_overflow,
+
+  // Slice initialization, relayed to the west region
+  input  logic [3:0]             init_done,
+  output logic [3:0]             init_done_relay
 );
 
   import hake_pkg::*;
@@ -328,6 +332,19 @@ module hake_east_strip (
       end else if (!snp_credit_in && snp_send) begin
         snp_credits <= snp_credits - 1'b1;
       end
+    end
+  end
+
+  // Initialization relay
+  // The east column's init_done leaves its slices 330 um from the BIST
+  // controller, more than a cycle with the logic behind it, so the strip
+  // registers it next to those pins and it crosses the die in a cycle of its
+  // own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_relay <= '0;
+    end else begin
+      init_done_relay <= init_done;
     end
   end
 

@@ -218,6 +218,7 @@ module hake_sf #(
   logic [SLICES-1:0] cpl_victim_excl;
   logic [SLICES-1:0] lk_credit;
   logic [SLICES-1:0] init_done;
+  logic [SLICES-1:0] init_done_relay;
   logic [SLICES-1:0][WAYS-1:0] slice_bist_fail;
 
   // Match table
@@ -549,7 +550,9 @@ module hake_sf #(
     .snp_data(snp_data),
     .snp_credit(snp_credit),
     .res_credit_overflow(res_credit_overflow),
-    .snp_credit_overflow(snp_credit_overflow)
+    .snp_credit_overflow(snp_credit_overflow),
+    .init_done(init_done),
+    .init_done_relay(init_done_relay)
   );
 
   // BIST controller
@@ -557,7 +560,7 @@ module hake_sf #(
     .clk(core_clk),
     .rst_n(core_rst_n),
     .start(bist_start),
-    .init_done(init_done),
+    .init_done(init_done_relay),
     .bist_sel(bist_sel),
     .bist_valid(bist_valid),
     .bist_write(bist_write),
@@ -615,7 +618,7 @@ module hake_sf #(
     .hold_cycles(hold_cycles),
     .hold_ecc_log(hold_ecc_log),
     .hold_proto_err(hold_proto_err),
-    .init_done(init_done),
+    .init_done(init_done_relay),
     .slice_bist_fail(slice_bist_fail),
     .bist_fail_hreq(bist_fail_hreq),
     .bist_fail_dreq(bist_fail_dreq),

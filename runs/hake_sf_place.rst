@@ -229,5 +229,84 @@ setup and FF hold in one session:
    test-clock pins (up to 1,106 ps; held constant in func) and on a clone of
    the core clock mux that setup repair made after the tree
 
-Detailed routing then started from this database.
+Detailed routing then started from this database on eight threads. Its
+first pass took 51 minutes and up to 22 GB, and ended with 51,690
+violations; the parts around 30 %, 60 % and 80 % of the die took most of the
+time:
+
+::
+
+   Completing 20% with 10374 violations.   elapsed time = 00:05:37
+   Completing 30% with 13092 violations.   elapsed time = 00:14:00
+   Completing 60% with 25369 violations.   elapsed time = 00:28:21
+   Completing 80% with 36534 violations.   elapsed time = 00:46:04
+   Completing 100% with 46102 violations.  elapsed time = 00:50:59
+   [INFO DRT-0199]   Number of violations = 51690.
+
+The second pass stood at 43,039 after 40 % of the die, 26 minutes in. At
+that rate the run could not reach a clean route in this session, so the
+next build (below) went ahead with the fixes the reports called for, and
+this detailed route was left unfinished.
+
+Next build: relay, test-input multicycle, slices balanced one by one
+--------------------------------------------------------------------
+
+The reports above called for three changes, built from synthesis in one run:
+
+* RTL: the east strip registers ``init_done`` of all four slices next to the
+  east column's pins and passes it to the BIST controller and the core
+  registers a cycle later. BIST takes one cycle more (2,827), and the bench,
+  coverage (100 % lines, 99.7 % branches) and the top's mutant draw (28 of
+  30, 19 of 20) pass.
+* Flow SDC: the test inputs take two core periods for setup. They are
+  constant in ``func`` and ``bist`` and have half of the 10 ns scan period in
+  ``shift``, so the sign-off modes lose nothing, and repair no longer chases
+  their paths to every SE pin. Repair after global routing is back on.
+* Clock tree: the delay stages behind the mux meet the latest slice, and each
+  earlier slice takes stages of its own beside its pin.
+
+::
+
+   [INFO FLW-0945] Latest slice's registers at 737.0 ps against the top's 489.7 ps:
+                   8 stages between the mux and the rest of the tree
+   [INFO FLW-0946] u_slice_0 lands at 618.2 ps, 4 more stages beside its pin
+   [INFO FLW-0946] u_slice_1 lands at 737.0 ps, 0 more stages beside its pin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, ``func``, SS (ps)
+     - Hold, ``func``, FF (ps)
+     - Notes
+   * - placement (ideal clocks)
+     - -218.1 (one endpoint)
+     - not timed
+     - ``res_valid``: synthesis merged it with ``res_sent``, and the inverter
+       after the scan flop's QN stands between the port and the arbiter
+   * - clock tree, after repair
+     - -73.0 (one endpoint, ``res_valid``)
+     - +32.2
+     - next worst +13.7; 5,828 hold buffers
+   * - global route, after repair
+     - +8.5
+     - +8.5
+     - TNS 0, no overflow, 727,699 um of wire; 17 pins at most 9.5 ps over
+       the 320 ps slew limit
+
+The own clock report of this build's tree (``runs/hake_sf_clock_4_cts_slow.txt``)
+puts all four slices within 7 ps of each other:
+
+::
+
+   registers, free clock          1607    645.3    702.4    735.9       40.1
+   registers, gated clock         4756    637.2    709.8    747.8       97.8
+   insertion delay (mean over the flops)     707.9
+   skew over the flops                       110.7
+     u_slice_0            362.0     418.6     289.4     598.7       732.3 -109.2..+24.3
+     u_slice_1            358.5     414.5     293.5     595.2       728.2 -112.7..+20.2
+
+Timing on the global routes closes in ``func`` at SS and FF with the
+estimate of the global routes. Detailed routing of this build was started
+and is the next stage to read.
 

@@ -145,3 +145,15 @@ placement figures use placement parasitics and ideal clocks.
      - not run
      - 376.4 x 272.4 um core
      - `Top placement and clock tree <hake_sf_place.rst>`_
+   * - top, relay, test-input multicycle, slices balanced one by one
+     - this record's commit
+     - ``hake_sf``
+     - global route after repair; detailed routing started
+     - +8.5 (``func``, global routes)
+     - 0
+     - +8.5 (``func`` at FF, global routes)
+     - 0
+     - not run
+     - 376.4 x 272.4 um core
+     - `Top placement and clock tree <hake_sf_place.rst>`_
+

@@ -100,10 +100,6 @@ export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
-# Timing repair after global routing is skipped for now. After the tree the
-# flow SDC's scan_en paths to 6,193 SE pins led the repair, which left the
-# functional paths where they were.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl

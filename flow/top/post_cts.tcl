@@ -253,15 +253,18 @@ foreach entry $::slice_clocks {
 # comes at about 150 ps and the chains add 80 to 170 ps, against a target of
 # the registers' mean less the slice's 314 ps. So the rest of the tree moves
 # back by whole stages, a chain of buffers beside the mux between its output
-# and every load that is not a slice chain, until the mean of the slices'
-# registers and that of the top's own lie within half a stage.
+# and every load that is not a slice chain, until it meets the latest slice.
+# Each earlier slice then takes more stages beside its pin. Balanced on the
+# mean of the four instead, the west column's registers landed 110 ps ahead
+# of the east column's.
 estimate_parasitics -placement
-set slice_mean 0.0
+set latest 0.0
 foreach entry $::slice_clocks {
-  set slice_mean [expr {$slice_mean + [pin_arrival [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]]] + $insertion}]
+  set pin [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]]
+  set landing([lindex $entry 0]) [expr {[pin_arrival $pin] + $insertion}]
+  set latest [expr {max($latest, $landing([lindex $entry 0]))}]
 }
-set slice_mean [expr {$slice_mean / [llength $::slice_clocks]}]
-set stages [expr {max(0, int(round(($slice_mean - $mean) / $stage_ps)))}]
+set stages [expr {max(0, int(round(($latest - $mean) / $stage_ps)))}]
 set loads {}
 foreach term [$root_net getITerms] {
   if {[$term isInputSignal] && ![string match clkbuf_slice_* [[$term getInst] getName]]} {
@@ -283,8 +286,33 @@ foreach term $loads {
   $term disconnect
   $term connect $input
 }
-utl::info FLW 945 [format "Slices' registers at %.1f ps against the top's %.1f ps: %d stages between the mux and the rest of the tree" \
-  $slice_mean $mean $stages]
+utl::info FLW 945 [format "Latest slice's registers at %.1f ps against the top's %.1f ps: %d stages between the mux and the rest of the tree" \
+  $latest $mean $stages]
+
+set count 0
+foreach entry $::slice_clocks {
+  lassign $entry name pin_name
+  set extra [expr {int(round(($latest - $landing($name)) / $stage_ps))}]
+  set pin [[$block findInst $name] findITerm $pin_name]
+  set input [$pin getNet]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {$extra > 0} {
+    $pin disconnect
+    for {set stage 0} {$stage < $extra} {incr stage} {
+      set buffer [odb::dbInst_create $block $master clkbuf_slice_extra_${count}_$stage]
+      set net [odb::dbNet_create $block clknet_slice_extra_${count}_$stage]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
+      $buffer setPlacementStatus PLACED
+      set input $net
+    }
+    $pin connect $input
+  }
+  utl::info FLW 946 [format "%s lands at %.1f ps, %d more stages beside its pin" $name $landing($name) $extra]
+  incr count
+}
 
 global_connect
 detailed_placement

@@ -15,8 +15,10 @@ at the SS corner, with memory BIST over APB and scan.
 The design is **not signed off** as a whole. The slice partition passes its
 whole sign-off run (`SIGNOFF PASS hake_slice`, 28 checks, at commit 20c438b
 on the slice built by the flow files of commit ade7dd1). The top is placed
-with every path met at SS, has its clock tree and routes globally with no
-overflow. Its detailed routing, GDS and whole sign-off run are open. Every miss stands in
+within the period at SS, has its clock tree, and on its global routes meets
+setup at SS and hold at FF with no overflow. Its detailed routing, GDS and
+whole sign-off run are open. RTL freeze is declared at the commit that
+records this state (see Status). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -43,16 +45,17 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Slice DRC, LVS, gate-level runs, equivalence, crossings | clean | clean | slice whole run |
 | SLVT share | at most 25 % per level | 0 % at both levels (top on its placed netlist) | `make check-vt`, top place report |
 | Slice starting utilization | 53 % | 53.7 % at the floorplan | `make slice-check-floorplan` |
-| Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops; top 12 x 542 flops; all 28 chains of the placed top with its slices shift correctly | `make check-scan` on the placed top, commit 70b1b80 |
+| Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops; top 12 chains of 542 or 543 flops; all 28 chains of the placed top (commit 70b1b80) with its slices shift correctly | `make check-scan` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; slice 28 of 30 and 18 of 20 | CI `ci-bench-top`, slice whole run |
 | Line and branch coverage | 90 % | 100 % lines, 99.7 % branches (top); 100 % and 100 % (slice) | `--only coverage` |
-| Top setup at SS, placed | within about 5 % of 1.176 ns | +14.5 ps, no failing endpoint | top place, commit 70b1b80 |
+| Top setup at SS, placed | within about 5 % of 1.176 ns | +14.5 ps, no failing endpoint (commit 70b1b80); -218.1 ps on `res_valid` alone in the build of the RTL-freeze commit, met after the tree's repair | top place |
 | Paths into or out of a macro or slice at the top, func, SS, placed | at least 60 ps | 14.5 and 22.0 ps on two slice pins (`init_done` of the east column), every other pin at least 164 ps | top place, commit 70b1b80 |
-| Top setup at SS after the clock tree | slack at least 0 | -119.6 ps after the tree, -132.8 ps on the global routes (`init_done` of the east column into the BIST controller); hold at FF -20.0 ps on the global routes | top clock tree and global route, commit 795a88a |
-| Top clock tree | skew and insertion measured | insertion 663 ps, skew over the flops 66 ps at SS; the west column's slices 110 ps ahead of the east column's | `make top-clock-report`, commit 795a88a |
-| Top global routing, M2 to M7 | no overflow | none at a 10 % layer adjustment (7 at the platform's 25 %), 729,503 um of wire | top global route, commit 795a88a |
+| Top setup at SS after the clock tree | slack at least 0 | -73.0 ps on one endpoint (`res_valid`), next +13.7 ps; hold +32.2 ps at FF | top clock tree, build of the RTL-freeze commit |
+| Top timing on the global routes, func | setup at SS and hold at FF at least 0 | setup +8.5 ps, hold +8.5 ps, TNS 0 | top global route, build of the RTL-freeze commit |
+| Top clock tree | skew and insertion measured | insertion 708 ps, skew over the flops 111 ps at SS; the four slices' registers within 7 ps of each other | `make top-clock-report` on that build |
+| Top global routing, M2 to M7 | no overflow | none at a 10 % layer adjustment (7 at the platform's 25 %), 727,699 um of wire | top global route, build of the RTL-freeze commit |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
-| Top detailed routing, GDS, IR drop, whole run | clean | open: detailed routing was still running when these records were written | |
+| Top detailed routing, GDS, IR drop, whole run | clean | open: detailed routing of the earlier build ended its first pass with 51,690 violations after 51 minutes; that of the RTL-freeze build was running when these records were written | |
 | Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
@@ -68,13 +71,20 @@ messages and of the pipeline ([doc/model_check.rst](doc/model_check.rst)),
 the RTL of both levels at full size, the reference model and the
 self-checking testbench (twelve runs), the constraints of both levels by mode,
 the slice flow to GDS with its views and its whole sign-off run (PASS), the
-top placed within the period at SS, and the top's clock tree and global routing,
-and the project's own checks of the targets that sign-off does not measure.
+top placed within the period at SS, its clock tree and its global routing
+with timing met on the global routes, and the project's own checks of the
+targets that sign-off does not measure.
 
-Open: the top's setup after the clock tree, its detailed routing, GDS, IR
-drop and whole run, flat timing across both levels, the two slice pins under the
-macro target, and RTL freeze, which has not been declared. Each is a row of
-[signoff/pending](signoff/pending).
+**RTL freeze** is declared at the commit whose message begins "RTL freeze"
+(the one that adds this paragraph). Its last RTL changes came from reports:
+the east strip takes `mark_mid` only with a victim (top placement report,
+commit 70b1b80) and relays the slices' `init_done` to the west region (the
+top's timing after the clock tree, -132.8 ps on those paths). From here an
+RTL change needs a reason from a report, a review or a failing test.
+
+Open: the top's detailed routing, GDS, IR drop and whole run, flat timing
+across both levels, and the placed top's two slice pins under the macro
+target (commit 70b1b80). Each is a row of [signoff/pending](signoff/pending).
 
 ## Using it
 
