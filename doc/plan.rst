@@ -483,12 +483,25 @@ Power grid
      - straps over the top's own rows
      - 0.12
      - 5.4
+   * - M5
+     - straps over each register file, a pair on its centre line
+     - 0.12
+     - 2.7
    * - M6
-     - straps over the whole die
+     - straps over the whole die, and one pair on each slice row's centre line
      - 0.288
      - 10.8
+   * - M6
+     - straps over each register file
+     - 0.288
+     - 2.7
    * - M7
-     - straps over the whole die
+     - straps outside the slices
+     - 0.544
+     - 10.8
+   * - M7
+     - straps over each slice, in the slice's own frame, over every second
+       M5 supply strap of its rail
      - 0.544
      - 10.8
    * - M8, M9
@@ -497,9 +510,24 @@ Power grid
      - 5.4
 
 The M6 straps land on the slices' M5 supply straps through a macro grid, and
-the M5 straps that cross the register files meet their M4 rails. The vias
-from M6 upward get an explicit cut pitch (0.078 um up to M8, 0.114 um from M8
-to M9), because the default arrays stand closer than the deck allows.
+the M5 straps over the register files meet their M4 rails. The vias from M6
+upward get an explicit cut pitch (0.078 um up to M8, 0.114 um from M8 to
+M9), because the default arrays stand closer than the deck allows. The cut
+spacings in the grid's DEF are 34 nm on V5, 46 nm on V6 and V7 and 74 nm on
+V8, against 33, 45, 45 and 57 nm in the deck.
+
+Sign-off's drop analysis feeds a hardened block or an SRAM at the middle of
+each of its supply pin shapes. A slice's 112.7 mA then has to run along its
+0.12 um M5 pin straps (3.86 ohm/um) from their middle to the nearest M6 strap,
+which took 40 of the 48.8 mV on ``u_slice_2`` with the M6 straps at 10.8 um
+alone (6.97 % on VDD against the 2.5 % limit, on a copy of the globally
+routed database of the RTL-freeze commit with stand-in signal wires). The M6
+pair on each slice row's centre line meets the pin straps at their middle,
+the M7 straps over each slice stand on its pin straps, and the denser M5 and
+M6 over the register files do the same for their M4 rails. The same copy
+then read 2.41 % on VDD and 1.84 % on VSS. Of the drop that is left, 5 to 9
+mV lies between the bumps and M6 and M7, so wider M8 and M9 would gain
+little, and at a 5.4 um pitch they cannot widen past 2 um anyway.
 
 Power comes from a bump array above the die. Each rail has a bump every 50
 um in both directions, and the VSS array is offset by 25 um in x and y from
@@ -595,9 +623,20 @@ with the logic behind them took more than a cycle (-132.8 ps after the
 tree), so the relay registers stand next to those pins and the signals cross
 the die in a cycle of their own.
 
-Global routing runs on M2 to M7 at a 10 % layer adjustment. At the
-platform's 25 % it left seven overflows around the east strip's block at an
-overall usage of 22.5 %. M8 and M9 carry only power.
+Global routing runs on M2 to M7 with the lower layers held back: 50 % of M2
+and 35 % of M3 stay free for pin access, 15 % of M4 and M5 and 10 % of M6
+and M7. With 10 % on every layer, global routing had no overflow but the
+detailed router left 20,365 violations after two passes, nearly all on M2
+to M4 in the west region and the east strip (see the top's routing record
+in ``runs/``). M8 and M9 carry only power.
+
+The top's cells are placed with two sites of padding on each side in global
+placement and one in detailed placement, to keep room for routing where the
+logic gathers next to the slices' pins. The clock tree's own buffers and the
+repeaters of the later repair are legalized without padding, so that they
+can take those gaps, and the repair after global routing may move a
+repeater up to 100 um, because repair puts some on long wires over the
+slices, where no row lies within the legalizer's default reach.
 
 Slice clock tree, routing and views
 -----------------------------------

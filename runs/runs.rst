@@ -157,3 +157,25 @@ placement figures use placement parasitics and ideal clocks.
      - 376.4 x 272.4 um core
      - `Top placement and clock tree <hake_sf_place.rst>`_
 
+   * - top, detailed routing of the freeze build (two passes)
+     - 4a9f8b7
+     - ``hake_sf``
+     - detailed routing stopped after two passes
+     - +8.5 (``func``, global routes)
+     - 0
+     - +8.5 (``func`` at FF, global routes)
+     - 0
+     - 20,365 violations after the second pass (16,663 in the west region)
+     - 376.4 x 272.4 um core
+     - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, new grid, padded placement, lower layers held back
+     - this record's commit
+     - ``hake_sf``
+     - global route after repair; detailed routing started
+     - -91.0 (``func``, global routes, one endpoint)
+     - -91.3
+     - +18.0 (``func`` at FF, global routes)
+     - 0
+     - not finished
+     - 376.4 x 272.4 um core
+     - `Top routing and power grid <hake_sf_route.rst>`_

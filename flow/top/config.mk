@@ -21,7 +21,10 @@ REGISTER_FILE_LIBS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$
 export ADDITIONAL_LEFS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(name).lef) $(SLICE_LEF)
 # The way macro's Liberty only lets synthesis read the slice RTL that it then skips.
 export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export GDS_ALLOW_EMPTY = fake.* hake_slice
+# GDS_ALLOW_EMPTY is one regular expression. The register files have no
+# layout, and the slice's own GDS is merged in.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(HAKE_ROOT)/build/hake_slice/results/asap7/hake_slice/base/6_final.gds
 
 # Corners: synthesis maps at SS, the later stages repair at SS and FF together
 export CORNER = WC
@@ -73,6 +76,11 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Without padding the logic next to the slices' pins settled at up to 90 %
+# of its bins, and detailed routing left 20,365 violations there after two
+# passes.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/keepouts.tcl
 # The registers are held in their parts during the timing-driven placement,
 # u_east's in a block of this height at the middle of the east strip.

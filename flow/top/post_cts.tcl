@@ -185,17 +185,18 @@ utl::info FLW 937 [format "Registers' mean clock arrival %.1f ps, slice insertio
   $mean $insertion $target [[$root_output getInst] getName] $root_arrival]
 
 # middle of the horizontal channel, between the rows of slices
-set south_top 0
-set north_bottom [[$block getDieArea] yMax]
+# The rows are told apart by the slices' own edges, since legalization can
+# move the clock mux above the channel's lower edge.
+set south_top [[$block getDieArea] yMax]
+set north_bottom 0
 foreach entry $::slice_clocks {
   set box [[$block findInst [lindex $entry 0]] getBBox]
-  if {[$box yMin] > $root_y} {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  } else {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  }
+  set south_top [expr {min($south_top, [$box yMax])}]
+  set north_bottom [expr {max($north_bottom, [$box yMin])}]
 }
 set channel_y [expr {($south_top + $north_bottom) / 2}]
+utl::info FLW 947 [format "Clock root at %.3f %.3f um, slice chains cross at y %.3f um" \
+  [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {$channel_y / double($dbu)}]]
 
 set stage_ps 32.0
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
@@ -314,7 +315,11 @@ foreach entry $::slice_clocks {
   incr count
 }
 
+# The placement's padding is dropped here, so that the slice chains and the
+# repair buffers can take the gaps it left. With it, the chain buffers in the
+# horizontal channel found no site (DPL-0036).
 global_connect
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # Port budgets follow the built tree, so the SDC is read again before timing repair

@@ -1,0 +1,226 @@
+Top routing and power grid
+==========================
+
+The build of the RTL-freeze commit (4a9f8b7) met timing on its global routes
+(``func`` setup +8.5 ps at SS, hold +8.5 ps at FF, no overflow). Its
+detailed routing did not converge, and a drop analysis of its grid failed the
+IR limit. These runs found the causes. Every figure here comes from the run
+named beside it. None of these builds reached a routed database.
+
+Detailed routing of the freeze build
+------------------------------------
+
+The router ran on 8 threads from ``5_1_grt.odb`` with the global routes of a
+10 % layer adjustment on M2 to M7 (``detailed_route -droute_end_iter 1``, so
+two passes, and the marker report of the second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+     - Peak memory
+   * - 0
+     - 50,858
+     - 44 min 43 s
+     - 21.8 GB
+   * - 1
+     - 20,365
+     - 1 h 10 min
+     - 23.7 GB
+
+Almost every marker of the second pass lies in the west region and the east
+strip, on M2 to M4 (``scripts/drc_markers.py``, excerpt in
+``hake_sf_route_markers.txt``):
+
+::
+
+   markers 20365
+   west region    16663
+   east strip      3661
+   channels          34
+   slice              7
+
+The same database, cell area over bin area (x 0 to 50 um is the west region,
+x 370 to 380 um the east strip; the register files stand at x 13 um between
+y 108 and 200 um):
+
+::
+
+   cell area share of each 10 x 10 um bin (%), build of 4a9f8b7 on its global routes
+      y \ x    0  10  20  30  40 | 360 370
+     240      0   0   0   8  29 |   0   0
+     220     51  68  67  73  46 |   0   0
+     200     64  84  39  60  52 |   3   0
+     180     61  16  64  66  52 |  12  41
+     160     60  10  69  78  57 |  22  76
+     140     71  15  41  44  54 |  36  81
+     120     49  12  46  50  58 |  28  83
+     100     43  44  58  51  45 |  20  72
+      80     49  56  64  63  50 |   1   7
+      60     35  65  74  72  58 |   1   0
+      40     13  35  46  49  23 |   0   0
+
+The densest markers sit where the cells do: west of the slices' west pins and
+around the register files (x 0 to 60 um, y 60 to 160 um), and in the east
+strip's block (x 360 to 380 um, y 100 to 160 um). Global placement had
+stopped on a divergence and fallen back to a snapshot at an overflow of
+0.223, so these bins never spread to the 62 % target. On top of that, the
+10 % adjustment let global routing fill M2 and M3 over these cells, where
+pin access needs the tracks. The picture of the second pass
+(``img/hake_sf_route_trial.png``) shows the wiring packed in the west region
+and the east strip, and M6 filling the horizontal channel.
+
+Global routing with the lower layers held back
+----------------------------------------------
+
+The same tree was routed globally with adjustments of 0.50 on M2, 0.35 on M3,
+0.15 on M4 and M5 and 0.10 on M6 and M7 (``flow/top/pre_grt.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment
+     - Overflow
+     - M2 demand
+     - M3 demand
+     - M6 demand
+     - Wire length (um)
+   * - 0.10 on M2 to M7
+     - 0
+     - 248,228
+     - 295,853
+     - 182,543
+     - 727,699
+   * - 0.50, 0.35, 0.15, 0.10
+     - 0 (after 17 extra iterations)
+     - 165,675
+     - 260,535
+     - 219,179
+     - 790,496
+
+Power grid and drop
+-------------------
+
+Sign-off's ``ir`` check cannot judge a database whose signal nets are only
+globally routed (``extraction found no routed net``). It was run on a copy of
+the freeze build's ``5_1_grt.odb`` with stand-in signal wires (a spanning
+tree over each net's pins on the layers of its global route, 631,285 um) and
+with the 6,253 cells added after the floorplan joined to the supplies. The
+stand-in wires only change the top cells' switching power, 2.4 mW of the
+341.15 mW in total (four slices at 78.88 mW from their own run, 19.1 mW in
+the register files, 6.5 mW in the top's cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Worst node
+   * - M6 and M7 straps at 10.8 um only (4a9f8b7)
+     - 6.97 %
+     - 6.57 %
+     - ``u_slice_2`` at the middle of its M5 pin straps (y 67.242 um)
+   * - as above, one 0.288 um M6 pair on each slice row's centre line
+     - 4.17 %
+     - 3.82 %
+     - ``u_snoop`` register file
+   * - as above, with a 0.544 um pair
+     - 2.49 %
+     - 2.30 %
+     -
+   * - 0.288 um centre pair, M7 over each slice on its pin straps, M5 and M6
+       at 2.7 um over the register files (now in ``flow/top/pdn.tcl``)
+     - 2.41 %
+     - 1.84 %
+     - ``u_slice_3`` at x 287.88, y 67.242 um
+
+The analysis feeds a block at the middle of each supply pin shape. With the
+M6 straps at 10.8 um alone, a slice's current ran 3 to 10 um along its
+0.12 um M5 pin straps (3.86 ohm/um) to the nearest M6 strap, 40.0 of the
+48.8 mV on ``u_slice_2``. The bumps down to M6 and M7 took 5 to 9 mV. The
+0.544 um pair did worse than expected because its M5 to M6 vias are modelled
+at 1.97 ohm against 0.74 ohm for the 0.288 um strap. The new grid leaves
+0.09 points of margin on VDD, measured on the stand-in wiring and not yet on
+a routed top.
+
+Sign-off's ``drc`` on a GDS of the grid, streamed by the flow, found no marker
+on V5 to V8 in the 219 windows it ran. The cut spacings in the DEF are 34 nm
+on V5, 46 nm on V6 and V7 and 74 nm on V8, against 33, 45, 45 and 57 nm in
+the deck, so the M6 to M7 cut pitch of 0.078 um stands.
+
+The same run showed that the top's GDS merge stops on the register files
+(``LEF Cell 'fakeregfile_64x64' has no matching GDS/OAS cell``), because
+``GDS_ALLOW_EMPTY`` is read as one regular expression. It is now ``fake.*``,
+and the slice's own GDS is merged through ``ADDITIONAL_GDS``.
+
+Build with the new grid and padded placement
+--------------------------------------------
+
+The next build started again from the freeze commit's netlist with the grid
+above, two sites of padding on each side in global placement and one in
+detailed placement, and the held-back lower layers in global routing. Three
+flow faults showed up on the way and are fixed in the hooks:
+
+* The slice clock chains (``flow/top/post_cts.tcl``) found the horizontal
+  channel from the clock mux's height. Legalization had moved the mux to
+  y 144.72 um, above the channel's lower edge, so the chains' midpoints
+  landed on the die's top edge and found no site (DPL-0036). The channel is
+  now found from the slices' own edges.
+* Repair after global routing put repeaters on long wires over the slices,
+  and 41 of them found no row within the legalizer's default reach of 500
+  sites and 100 rows (DPL-0036, on the tree of the freeze build, with and
+  without padding). The flow's legalization there now reaches 100 um.
+* The clock tree's buffers and the repair's repeaters are legalized without
+  the padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other figures
+   * - clock tree, after repair
+     - +0.6
+     - +18.1
+     - latest slice's registers at 739.4 ps, six stages behind the mux
+   * - global routes, after repair
+     - -91.0, one endpoint
+     - +18.0
+     - no overflow, 924,525 um of wire, 1,194 repeaters for slew, 192 hold
+       buffers
+
+The one failing path runs from ``u_slice_3/bist_fail[8]`` to
+``u_core_regs.hold_status[4]`` across the die, 543 ps of it in three wire
+repeaters over the slices:
+
+::
+
+   u_slice_3/bist_fail[8] (hake_slice)     564.1  1035.0
+   wire22512/Y (BUFx16f_ASAP7_75t_L)        54.2  1089.1
+   place13499/Y (BUFx12f_ASAP7_75t_L)      196.7  1285.8
+   wire22094/Y (BUFx16f_ASAP7_75t_L)       102.8  1388.6
+   wire22092/Y (BUFx16f_ASAP7_75t_L)       243.2  1631.8
+   ...
+   u_core_regs.hold_status[4]/D                   1849.1   slack -91.0
+
+The padding spread the west region's logic, and the wire grew by 17 % over
+the tree of the freeze build routed with the same adjustments (790,496 um).
+Global placement again diverged and fell back to a snapshot at an overflow
+of 0.223, so the padding alone did not make it converge.
+
+Not run or not met
+------------------
+
+* No build of the top has a routed database yet, so there is no GDS, no
+  sign-off run of the top, no flat timing and no own macro-slack check on
+  routed wires. The detailed routing of the build with the new grid was
+  started from its global routes and had not finished when this record was
+  written.
+* The failing path above (-91.0 ps on the global routes) is not repaired.
+* The drop figures come from stand-in signal wiring, not from a routed top.
+* Global placement of the top still diverges and falls back to a snapshot at
+  an overflow of about 0.22.

@@ -14,12 +14,16 @@ at the SS corner, with memory BIST over APB and scan.
 
 The design is **not signed off** as a whole. The slice partition passes its
 whole sign-off run (`SIGNOFF PASS hake_slice`, 28 checks, at commit 20c438b
-on the slice built by the flow files of commit ade7dd1). The top is placed
-within the period at SS, has its clock tree, and on its global routes meets
-setup at SS and hold at FF with no overflow. Its detailed routing, GDS and
-whole sign-off run are open. RTL freeze is declared at the commit that
-records this state (see Status). Every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+on the slice built by the flow files of commit ade7dd1). The top is placed,
+has its clock tree and is globally routed with no overflow, but no build of
+it has a routed database yet. The detailed routing of the RTL-freeze build
+left 20,365 violations after two passes, nearly all in the dense logic of
+the west region and the east strip, and sign-off read a static drop of
+6.97 % on its grid (limit 2.5 %). The grid and the routing settings were
+changed for both (see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)). The
+top's GDS and whole sign-off run are open. RTL freeze is declared at commit
+4a9f8b7 (see Status). Every miss stands in [signoff/pending](signoff/pending)
+with its figure.
 
 ## Targets and results
 
@@ -55,7 +59,9 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Top clock tree | skew and insertion measured | insertion 708 ps, skew over the flops 111 ps at SS; the four slices' registers within 7 ps of each other | `make top-clock-report` on that build |
 | Top global routing, M2 to M7 | no overflow | none at a 10 % layer adjustment (7 at the platform's 25 %), 727,699 um of wire | top global route, build of the RTL-freeze commit |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
-| Top detailed routing, GDS, IR drop, whole run | clean | open: detailed routing of the earlier build ended its first pass with 51,690 violations after 51 minutes; that of the RTL-freeze build was running when these records were written | |
+| Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with this README's flow |
+| Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
+| Top detailed routing, GDS, whole run | clean | open: the freeze build's routing left 20,365 violations after two passes (1 h 55 min on 8 threads); the build with the present flow was routing when this README was written | `runs/hake_sf_route.rst` |
 | Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
@@ -82,9 +88,13 @@ commit 70b1b80) and relays the slices' `init_done` to the west region (the
 top's timing after the clock tree, -132.8 ps on those paths). From here an
 RTL change needs a reason from a report, a review or a failing test.
 
-Open: the top's detailed routing, GDS, IR drop and whole run, flat timing
-across both levels, and the placed top's two slice pins under the macro
-target (commit 70b1b80). Each is a row of [signoff/pending](signoff/pending).
+Open: the top's detailed routing, GDS, drop on routed wiring and whole run,
+flat timing across both levels, the own macro-slack check on a routed top,
+global placement of the top, which still diverges and falls back to a
+snapshot at an overflow of about 0.22, and the register files' power in the
+drop analysis (the limits add their estimate to the Liberty power where the
+requirements give it as the whole). Each is a row of
+[signoff/pending](signoff/pending).
 
 ## Using it
 
@@ -103,7 +113,9 @@ Other targets: `make model` (the Murphi models, which need the Debian package
 LEF and Liberty), `make top-place` and `make top-final` (the top through
 placement, or to GDS), `make flat-timing` (both levels flat, every mode at SS
 and FF), `make top-power-sources` (the bump feed points for sign-off's IR
-check), and `make check-all` (the project's own checks, each with a `-fails`
+check), `make signoff` (both levels from a clean checkout to GDS, both
+sign-off runs and the project's own checks, each step run to its end; not yet run end to end), and
+`make check-all` (the project's own checks, each with a `-fails`
 target that shows it failing on a bad input from `tests/cases/`).
 
 Tools the project needs, all on the machine's PATH: `signoff` (the project's
