@@ -207,6 +207,47 @@ repeaters over the slices:
    ...
    u_core_regs.hold_status[4]/D                   1849.1   slack -91.0
 
+Cell area over bin area on these global routes, as in the table above (the
+register files stand at x 13 um between y 108 and 200 um):
+
+::
+
+   cell area share of each 10 x 10 um bin (%), build with the new grid on its global routes
+      y \ x    0  10  20  30  40 | 360 370
+     240     41  67  67  71  57 |   3   0
+     220     49  66  57  52  37 |   6   0
+     200     20  30  23  20  23 |   7  34
+     180     30  14  55  53  41 |  11  50
+     160     40  12  37  55  49 |  19  69
+     140     70  14  37  47  36 |  25  72
+     120     44   7  29  44  38 |  24  73
+     100     17  38  42  50  35 |   9  58
+      80     18  45  44  48  33 |  16  30
+      60     16  35  49  54  28 |   8  17
+      40     32  51  50  50  41 |   7   0
+      20     28  49  44  46  36 |   2   0
+
+The densest bin fell from 84 to 79 % in the west region and from 83 to 76 %
+in the east strip, and the logic now uses the west region's whole height.
+The first pass of detailed routing (8 threads) then left half the
+violations of the freeze build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Violations after pass 0
+     - Time of pass 0
+     - Wire after pass 0 (um)
+   * - freeze build, 10 % adjustment
+     - 50,858
+     - 44 min 43 s
+     - 644,481
+   * - new grid, padding, lower layers held back
+     - 25,666
+     - 47 min 58 s
+     - 814,493
+
 The padding spread the west region's logic, and the wire grew by 17 % over
 the tree of the freeze build routed with the same adjustments (790,496 um).
 Global placement again diverged and fell back to a snapshot at an overflow
@@ -217,9 +258,10 @@ Not run or not met
 
 * No build of the top has a routed database yet, so there is no GDS, no
   sign-off run of the top, no flat timing and no own macro-slack check on
-  routed wires. The detailed routing of the build with the new grid was
-  started from its global routes and had not finished when this record was
-  written.
+  routed wires. The detailed routing of the build with the new grid left
+  25,666 violations after its first pass and was in its second pass when
+  this record was written. At that rate it would not converge within a
+  working session, so the placement must spread further first.
 * The failing path above (-91.0 ps on the global routes) is not repaired.
 * The drop figures come from stand-in signal wiring, not from a routed top.
 * Global placement of the top still diverges and falls back to a snapshot at

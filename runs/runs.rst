@@ -176,6 +176,6 @@ placement figures use placement parasitics and ideal clocks.
      - -91.3
      - +18.0 (``func`` at FF, global routes)
      - 0
-     - not finished
+     - 25,666 violations after the first pass (second pass running)
      - 376.4 x 272.4 um core
      - `Top routing and power grid <hake_sf_route.rst>`_

@@ -61,7 +61,7 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with this README's flow |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing, GDS, whole run | clean | open: the freeze build's routing left 20,365 violations after two passes (1 h 55 min on 8 threads); the build with the present flow was routing when this README was written | `runs/hake_sf_route.rst` |
+| Top detailed routing, GDS, whole run | clean | open: the freeze build's routing left 20,365 violations after two passes (1 h 55 min on 8 threads); the build with the present flow left 25,666 after its first pass (50,858 for the freeze build) and was in its second pass when this README was written | `runs/hake_sf_route.rst` |
 | Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
