@@ -253,6 +253,89 @@ the tree of the freeze build routed with the same adjustments (790,496 um).
 Global placement again diverged and fell back to a snapshot at an overflow
 of 0.223, so the padding alone did not make it converge.
 
+Global placement that converges
+-------------------------------
+
+Global placement diverged in every build (GPL-0998) and fell back to a
+snapshot at an overflow of about 0.22. These trials all start from the
+padded build's placement without pins (``3_2_place_iop.odb``), run only the
+timing-driven placement and legalization on 2 threads, and read slack in
+``func`` at SS with placement parasitics. Bin share is cell area over the
+free area of a 10 x 10 um bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Global placement
+     - Final overflow
+     - Densest bin, west / east (%)
+     - Worst slack (ps)
+   * - base
+     - the padded build
+     - diverged
+     - 0.223
+     - 59.2 / 79.1
+     - +14.4
+   * - legal100
+     - held registers on free sites, none overlapping
+     - diverged
+     - 0.222
+     - 59.1 / 73.1
+     - -52.9 (``scan_out[11]``)
+   * - keep0
+     - as legal100, repair buffers left out of placement
+     - converged
+     - 0.099
+     - 69.9 / 72.6
+     - -510.2
+   * - e200
+     - as legal100, east block 200 um
+     - diverged
+     - 0.199
+     - 58.1 / 53.3
+     - -80.9 (``scan_out[11]``)
+   * - e200td_rt0
+     - as e200, second timing repair at 0.40, routability mode off
+     - converged
+     - 0.0998
+     - 57.6 / 53.0
+     - -218.7 (``scan_out[11]``)
+   * - final150
+     - as e200td_rt0 with a 150 um east block
+     - converged
+     - 0.0994
+     - 59.2 / 61.5
+     - +26.3, TNS 0
+
+Two things kept global placement from converging. Its second timing-driven
+repair came at an overflow of 0.2, when the density penalty was already
+high, and swapped 4,500 to 6,000 buffers, after which the wire grew 20 to
+35 % within 30 iterations. The routability mode saved its snapshot at the
+first iteration and restarted every pass from there, so the repair point
+at 0.40 never fired inside it. In addition, the east block of 100 um took
+582 more registers into a stretch that already held about 720, so the held
+registers alone filled 45 to 59 % of it, and the placement without pins
+left about a fifth of the held registers on top of each other.
+
+The flow now puts every held register on free sites with one free site on
+each side (``flow/top/flop_guide.tcl``), holds ``u_east``'s in a 150 um
+block, runs the second repair at an overflow of 0.40 with the routability
+mode off, and lets the legalizer reach any row (a repeater over
+``u_slice_3`` found none within 100 rows, DPL-0036). ``scan_out[11]``
+decides the east block's height: the last register of that chain sits in
+the east strip and its port in the south-west corner, so a taller block
+cost it up to 219 ps. Routing congestion with the routability mode off was
+not looked at.
+
+The final150 placement then went through the clock tree with the present
+hooks: setup +0.6 ps at SS and hold +19.8 ps at FF after repair (-83.6 and
+-112.9 ps before it), the latest slice's registers at 741.5 ps. Hold repair
+put in 5,970 buffers, most of them on the west edge's input registers
+(``u_west.request_data``), against 5,511 in the padded build and 5,828 in
+the freeze build.
+
 Not run or not met
 ------------------
 
@@ -261,8 +344,8 @@ Not run or not met
   routed wires. The detailed routing of the build with the new grid left
   25,666 violations after its first pass and was in its second pass when
   this record was written. At that rate it would not converge within a
-  working session, so the placement must spread further first.
+  working session, so the placement had to spread further first.
 * The failing path above (-91.0 ps on the global routes) is not repaired.
 * The drop figures come from stand-in signal wiring, not from a routed top.
-* Global placement of the top still diverges and falls back to a snapshot at
-  an overflow of about 0.22.
+* The converging placement (final150) has been taken through the clock tree
+  only, not through global and detailed routing.

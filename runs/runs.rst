@@ -179,3 +179,14 @@ placement figures use placement parasitics and ideal clocks.
      - 25,666 violations after the first pass (second pass running)
      - 376.4 x 272.4 um core
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, converging global placement (trial final150)
+     - this record's commit
+     - ``hake_sf``
+     - detailed placement
+     - +26.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 376.4 x 272.4 um core
+     - `Top routing and power grid <hake_sf_route.rst>`_

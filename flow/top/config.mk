@@ -83,10 +83,21 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/keepouts.tcl
 # The registers are held in their parts during the timing-driven placement,
-# u_east's in a block of this height at the middle of the east strip.
-export EAST_BLOCK_HEIGHT = 100
+# u_east's in a block of this height at the middle of the east strip. The
+# placement without pins leaves most of them within these 150 um already.
+export EAST_BLOCK_HEIGHT = 150
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/flop_guide.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/flop_release.tcl
+# With the stock settings global placement diverged in every build. Its
+# second timing-driven repair came at an overflow of 0.2 and swapped about
+# 5,000 buffers while the density penalty was already high, and the
+# routability mode restarted each pass from the first iteration. With the
+# repair at 0.40 and the routability mode off it converges to 0.10.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {64 40}
+# Repair after global placement can put a long-wire repeater over a slice,
+# out of the legalizer's default reach of a row (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -19,8 +19,8 @@ has its clock tree and is globally routed with no overflow, but no build of
 it has a routed database yet. The detailed routing of the RTL-freeze build
 left 20,365 violations after two passes, nearly all in the dense logic of
 the west region and the east strip, and sign-off read a static drop of
-6.97 % on its grid (limit 2.5 %). The grid and the routing settings were
-changed for both (see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)). The
+6.97 % on its grid (limit 2.5 %). The grid, the placement and the routing
+settings were changed for both (see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)). The
 top's GDS and whole sign-off run are open. RTL freeze is declared at commit
 4a9f8b7 (see Status). Every miss stands in [signoff/pending](signoff/pending)
 with its figure.
@@ -90,8 +90,9 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Open: the top's detailed routing, GDS, drop on routed wiring and whole run,
 flat timing across both levels, the own macro-slack check on a routed top,
-global placement of the top, which still diverges and falls back to a
-snapshot at an overflow of about 0.22, and the register files' power in the
+the top built with the converging placement of this commit's flow (a
+trial: overflow 0.0994, densest bins 59 and 62 %, +26.3 ps at SS placed,
+setup +0.6 ps and hold +19.8 ps after its clock tree) through routing, and the register files' power in the
 drop analysis (the limits add their estimate to the Liberty power where the
 requirements give it as the whole). Each is a row of
 [signoff/pending](signoff/pending).
