@@ -334,7 +334,10 @@ hooks: setup +0.6 ps at SS and hold +19.8 ps at FF after repair (-83.6 and
 -112.9 ps before it), the latest slice's registers at 741.5 ps. Hold repair
 put in 5,970 buffers, most of them on the west edge's input registers
 (``u_west.request_data``), against 5,511 in the padded build and 5,828 in
-the freeze build.
+the freeze build. Its global routing, with the held-back lower layers, ended
+with no overflow and 806,997 um of wire after 15 extra iterations in 8 min
+56 s, against 924,525 um in 20 minutes for the padded build. Repair and
+detailed routing of it were not run.
 
 Not run or not met
 ------------------
@@ -342,10 +345,11 @@ Not run or not met
 * No build of the top has a routed database yet, so there is no GDS, no
   sign-off run of the top, no flat timing and no own macro-slack check on
   routed wires. The detailed routing of the build with the new grid left
-  25,666 violations after its first pass and was in its second pass when
-  this record was written. At that rate it would not converge within a
+  25,666 violations after its first pass and was stopped in its second
+  pass at 40 % with 19,823 markers counted. At that rate it would not converge within a
   working session, so the placement had to spread further first.
 * The failing path above (-91.0 ps on the global routes) is not repaired.
 * The drop figures come from stand-in signal wiring, not from a routed top.
 * The converging placement (final150) has been taken through the clock tree
-  only, not through global and detailed routing.
+  and the first global routing only, not through repair after global routing
+  or detailed routing.

@@ -169,24 +169,24 @@ placement figures use placement parasitics and ideal clocks.
      - 376.4 x 272.4 um core
      - `Top routing and power grid <hake_sf_route.rst>`_
    * - top, new grid, padded placement, lower layers held back
-     - this record's commit
+     - ff23357
      - ``hake_sf``
      - global route after repair; detailed routing started
      - -91.0 (``func``, global routes, one endpoint)
      - -91.3
      - +18.0 (``func`` at FF, global routes)
      - 0
-     - 25,666 violations after the first pass (second pass running)
+     - 25,666 violations after the first pass (second pass stopped at 40 %)
      - 376.4 x 272.4 um core
      - `Top routing and power grid <hake_sf_route.rst>`_
    * - top, converging global placement (trial final150)
-     - this record's commit
+     - 6ab5c6b
      - ``hake_sf``
-     - detailed placement
-     - +26.3
+     - detailed placement, clock tree, first global routing
+     - +26.3 (placed), +0.6 (after the tree)
      - 0
-     - not run
-     - not run
+     - +19.8 (``func`` at FF, after the tree)
+     - 0 (806,997 um of wire)
      - not run
      - 376.4 x 272.4 um core
      - `Top routing and power grid <hake_sf_route.rst>`_

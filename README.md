@@ -59,9 +59,9 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Top clock tree | skew and insertion measured | insertion 708 ps, skew over the flops 111 ps at SS; the four slices' registers within 7 ps of each other | `make top-clock-report` on that build |
 | Top global routing, M2 to M7 | no overflow | none at a 10 % layer adjustment (7 at the platform's 25 %), 727,699 um of wire | top global route, build of the RTL-freeze commit |
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
-| Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with this README's flow |
+| Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing, GDS, whole run | clean | open: the freeze build's routing left 20,365 violations after two passes (1 h 55 min on 8 threads); the build with the present flow left 25,666 after its first pass (50,858 for the freeze build) and was in its second pass when this README was written | `runs/hake_sf_route.rst` |
+| Top detailed routing, GDS, whole run | clean | open: the freeze build's routing left 20,365 violations after two passes (1 h 55 min on 8 threads); the padded build left 25,666 after its first pass (50,858 for the freeze build); its second pass was stopped at 40 % to give the cores to the converging placement | `runs/hake_sf_route.rst` |
 | Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
@@ -92,7 +92,9 @@ Open: the top's detailed routing, GDS, drop on routed wiring and whole run,
 flat timing across both levels, the own macro-slack check on a routed top,
 the top built with the converging placement of this commit's flow (a
 trial: overflow 0.0994, densest bins 59 and 62 %, +26.3 ps at SS placed,
-setup +0.6 ps and hold +19.8 ps after its clock tree) through routing, and the register files' power in the
+setup +0.6 ps and hold +19.8 ps after its clock tree, no overflow and
+806,997 um of wire on its first global routes) through repair and detailed
+routing, and the register files' power in the
 drop analysis (the limits add their estimate to the Liberty power where the
 requirements give it as the whole). Each is a row of
 [signoff/pending](signoff/pending).
