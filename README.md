@@ -90,7 +90,7 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Open: the top's detailed routing, GDS, drop on routed wiring and whole run,
 flat timing across both levels, the own macro-slack check on a routed top,
-the top built with the converging placement of this commit's flow (a
+the top built with the converging placement of commit 6ab5c6b's flow (a
 trial: overflow 0.0994, densest bins 59 and 62 %, +26.3 ps at SS placed,
 setup +0.6 ps and hold +19.8 ps after its clock tree, no overflow and
 806,997 um of wire on its first global routes) through repair and detailed
