@@ -339,17 +339,148 @@ with no overflow and 806,997 um of wire after 15 extra iterations in 8 min
 56 s, against 924,525 um in 20 minutes for the padded build. Repair and
 detailed routing of it were not run.
 
+The converging placement through repair and detailed routing
+-------------------------------------------------------------
+
+This build (``build/hake_sf``) is the final150 placement above: the netlist,
+floorplan and placement without pins of the padded build (commit 4a9f8b7's
+RTL, commit ff23357's flow, which is unchanged up to that step), then global
+placement onwards with commit 6ab5c6b's flow (its ``flop_guide.tcl`` was read from a
+scratch copy of equal content), clock tree, global routing with repair and
+detailed routing on 8 threads.
+
+Clock tree, from ``make top-clock-report`` on ``4_cts.odb`` (placement
+estimate, ``runs/hake_sf_clock_4_cts_*.txt``): at SS the flops' mean
+insertion delay is 708.7 ps and their skew 103.1 ps (111.9 ps with the
+register files), the slices' clock pins are driven 283.9 to 292.0 ps ahead
+of that mean, and the skew over the top's and the slices' flops is
+147.5 ps. At FF the figures are 369.5 ps and 71.5 ps.
+
+Repair after global routing (``5_1_grt.log``, 19 min 44 s):
+
+::
+
+   [INFO RSZ-0034] Found 263 slew violations.
+   [INFO RSZ-0038] Inserted 367 buffers in 213 nets.
+   max displacement            78.4 u
+   [INFO RSZ-0094] Found 6 endpoints with setup violations.
+          0* | ... |  -48.392 | ... | scan_out[11]
+       final | ... |    1.522 | ... | u_match.g_entry\[1\].u_wait_gate.u_icg/ENA
+   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+   [INFO RSZ-0046] Found 253 endpoints with hold violations.
+          0 | ... | -17.148 | -35.790 | u_east.res_credit_in$_SDFF_PN0_/D
+      final | ... |  20.004 |   0.000 | u_match.g_entry[16].victim_mask[0]$_SDFF_PN0_/SI
+   [INFO RSZ-0032] Inserted 178 hold buffers.
+
+The global routing after repair still has no overflow. On that database the
+own macro-slack check (``make check-macro-slack``, ``func`` at SS, global
+route parasitics) passes: every side of a macro or slice keeps at least
+100.8 ps (``u_slice_3/bist_fail[11]``), the -12.4 ps of the padded build on
+``u_slice_3/bist_fail[0]`` is gone. The scan shift simulation
+(``make check-scan``) shifts all 28 chains of that database with its slices.
+
+Detailed routing, first pass (``5_2_route.log``):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 21948.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    285      0    571      0     35      0     39      0
+   EOL                  0   1150      0    198      0    193      0     42      0      4      0      1
+   Metal Spacing       57    454      0   1192      0    526      0    518      0     17      0     19
+   Recheck              7   2648      0   1748      0    555      0    151      0    121      0     64
+   Short                0   1175     39    392     20    484     54    423      5     97      3     32
+   eolKeepOut           0   6834      0    639      0    954      0    174      0     24      0      3
+   [INFO DRT-0267] cpu time = 05:20:01, elapsed time = 00:41:04, memory = 20790.14 (MB), peak = 23596.35 (MB)
+
+Detailed routing on 8 threads (``5_2_route.log``), pass by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+     - Largest class
+   * - 0
+     - 21,948
+     - 41 min
+     - M2 eolKeepOut 6,834
+   * - 1
+     - 4,308
+     - 62 min
+     - M2 eolKeepOut 1,743
+   * - 2
+     - 3,842
+     - 40 min
+     - M2 eolKeepOut 1,563
+   * - 3
+     - 158
+     - 20 min
+     - not recorded
+   * - 4
+     - 2
+     - 4 min
+     - not recorded
+   * - 5
+     - 0
+     - not recorded
+     - none
+
+The router ended with no violation after 2 h 47 min at a peak of 25.2 GB,
+and its antenna check found no net and no pin in violation. The finishing
+step (fill, ``6_final.odb``, SPEF, netlist and the GDS merged with the
+slice's) took 134 s without the flow's timing metrics
+(``SKIP_REPORT_METRICS``): 148,655 instances with fill, 100,519 um2 of cell
+area with fill. The picture of the routed top is ``img/hake_sf_route.png``
+(``make top-route-image``).
+
+Clock tree on the routed layout, from ``make top-clock-report
+TOP_CLOCK_STAGES=6_final`` (extracted ``6_final.spef``,
+``runs/hake_sf_clock_6_final_*.txt``): at SS the flops' mean insertion delay
+is 696.3 ps and their skew 144.9 ps (103.1 ps on the placement estimate);
+the slices' clock pins are driven 264.3 to 301.5 ps ahead of that mean, and
+the skew over the top's and the slices' flops is 181.8 ps. At FF the
+figures are 378.4 ps and 118.0 ps. The skew grew on the routed wires
+between ``u_match``'s registers (earliest) and ``u_east``'s slot registers
+(latest); the tree was not rebuilt for it.
+
+The own checks on ``6_final`` (``make -f flow/checks.mk check-all``, 9 of 10
+passed):
+
+::
+
+   check_vt        PASS  top SLVT 0 % of 45,159 cells, slice 0 % of 14,054
+   check_channels  PASS  widest channel 11.976 um
+   check_scan      PASS  28 of 28 chains at the top, 4 of 4 in the slice
+   four_state      PASS
+   check_macro_slack (top, 6_final.spef, func, SS)  FAIL
+       u_slice_3/bist_fail[10]   -55.5 ps
+       u_slice_1/cpl_holders[3]   41.4 ps
+       every other side of a macro or slice at least 81.1 ps
+   check_macro_slack (slice)  PASS  93.7 ps
+   the five checks on spoilt inputs fail as they should
+
+The macro-slack check on the global routes had found +100.8 ps on the
+same build; the two misses on the extracted wiring were not diagnosed
+before the build was lost (below).
+
 Not run or not met
 ------------------
 
-* No build of the top has a routed database yet, so there is no GDS, no
-  sign-off run of the top, no flat timing and no own macro-slack check on
-  routed wires. The detailed routing of the build with the new grid left
-  25,666 violations after its first pass and was stopped in its second
-  pass at 40 % with 19,823 markers counted. At that rate it would not converge within a
-  working session, so the placement had to spread further first.
-* The failing path above (-91.0 ps on the global routes) is not repaired.
-* The drop figures come from stand-in signal wiring, not from a routed top.
-* The converging placement (final150) has been taken through the clock tree
-  and the first global routing only, not through repair after global routing
-  or detailed routing.
+* The routed database of this build was lost with the machine it was built
+  on, before the whole sign-off run of the top had finished. That run had
+  passed lock, design, placement, size, grid, equiv, coverage, bench
+  (17 of 17) and lvs when it stopped; its structure check failed on unread
+  write-data bits, reserved response bits and two constant read-data bits,
+  which signoff/hake_sf.toml now allows with their reasons. The build is
+  remade from the committed files (``make signoff``'s steps), and the
+  whole run and flat timing are recorded from the remade build.
+* The two macro-slack misses above are not repaired or diagnosed.
+* The failing path of the padded build (-91.0 ps on its global routes) is
+  gone in this build (+1.5 ps after repair) but was not looked at.
+* The StTNS of -166,877 ps printed in the repair log after global routing
+  was not looked at.
+* Routing congestion of the placement with the routability mode off was not
+  mapped; the global router reported no overflow.

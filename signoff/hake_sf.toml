@@ -37,6 +37,23 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
 
+# Ports that the specification leaves unused (Hake-SF interface, sections
+# Registers and Snoop responses)
+[[allow]]
+what = "unread_input"
+names = ["pwdata[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "every write-side field of the register map is bit 0 (CTRL.enable, BIST_CTRL.start); a write to ECC_LOG or PROTO_ERR clears it whatever the data"
+
+[[allow]]
+what = "unread_input"
+names = ["srsp_data[10]", "srsp_data[11]", "srsp_data[12]", "srsp_data[13]", "srsp_data[14]", "srsp_data[15]"]
+reason = "bits 15:10 of the snoop response word are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[28]", "prdata[29]"]
+reason = "no register holds bits 28 and 29: ID has 0 there, a slice has 12 ways in 16:27 of BIST_FAIL_LO and BIST_FAIL_HI, BIST_CYCLES counts in 12 bits, ECC_LOG leaves 30:26 at 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

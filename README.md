@@ -14,16 +14,15 @@ at the SS corner, with memory BIST over APB and scan.
 
 The design is **not signed off** as a whole. The slice partition passes its
 whole sign-off run (`SIGNOFF PASS hake_slice`, 28 checks, at commit 20c438b
-on the slice built by the flow files of commit ade7dd1). The top is placed,
-has its clock tree and is globally routed with no overflow, but no build of
-it has a routed database yet. The detailed routing of the RTL-freeze build
-left 20,365 violations after two passes, nearly all in the dense logic of
-the west region and the east strip, and sign-off read a static drop of
-6.97 % on its grid (limit 2.5 %). The grid, the placement and the routing
-settings were changed for both (see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)). The
-top's GDS and whole sign-off run are open. RTL freeze is declared at commit
-4a9f8b7 (see Status). Every miss stands in [signoff/pending](signoff/pending)
-with its figure.
+on the slice built by the flow files of commit ade7dd1, and again at commit
+c38f654). The top, built with the flow of commit 6ab5c6b, was routed to a
+GDS with no overflow and no detailed-routing violation after six passes
+(see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)); on it the own
+macro-slack check failed on two slice pins (-55.5 and 41.4 ps against
+60 ps). That build was lost with its machine before its whole sign-off run
+had finished, so the top's whole run and flat timing across both levels are
+still open. RTL freeze is declared at commit 4a9f8b7 (see Status). Every
+miss stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -61,7 +60,9 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing, GDS, whole run | clean | open: the freeze build's routing left 20,365 violations after two passes (1 h 55 min on 8 threads); the padded build left 25,666 after its first pass (50,858 for the freeze build); its second pass was stopped at 40 % to give the cores to the converging placement | `runs/hake_sf_route.rst` |
+| Top detailed routing and GDS | clean | no violation after 6 passes (2 h 47 min on 8 threads), no antenna fault, GDS merged with the slices; the whole run is open (the build was lost before it finished) | top route, build of commit 6ab5c6b's flow, `runs/hake_sf_route.rst` |
+| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | -55.5 ps (`u_slice_3/bist_fail[10]`) and 41.4 ps (`u_slice_1/cpl_holders[3]`), every other side at least 81.1 ps | `make check-macro-slack` on that routed build |
+| Top clock tree, routed | skew and insertion measured | insertion 696.3 ps, skew over the flops 144.9 ps at SS; slice pins driven 264 to 302 ps ahead | `make top-clock-report TOP_CLOCK_STAGES=6_final` on that build |
 | Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
@@ -88,13 +89,9 @@ commit 70b1b80) and relays the slices' `init_done` to the west region (the
 top's timing after the clock tree, -132.8 ps on those paths). From here an
 RTL change needs a reason from a report, a review or a failing test.
 
-Open: the top's detailed routing, GDS, drop on routed wiring and whole run,
-flat timing across both levels, the own macro-slack check on a routed top,
-the top built with the converging placement of commit 6ab5c6b's flow (a
-trial: overflow 0.0994, densest bins 59 and 62 %, +26.3 ps at SS placed,
-setup +0.6 ps and hold +19.8 ps after its clock tree, no overflow and
-806,997 um of wire on its first global routes) through repair and detailed
-routing, and the register files' power in the
+Open: the top's whole sign-off run (with the drop on routed wiring), flat
+timing across both levels, the two macro-slack misses on the routed top,
+and the register files' power in the
 drop analysis (the limits add their estimate to the Liberty power where the
 requirements give it as the whole). Each is a row of
 [signoff/pending](signoff/pending).
