@@ -3,7 +3,8 @@
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SLICE_WORK = $(SLICE_ROOT)/build/hake_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/hake_slice/base
-SLICE_CORES ?= 4
+# Pinned thread count: a run repeats exactly only at the same count
+SLICE_CORES ?= 8
 SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
   WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES) $(SLICE_ORFS_ARGS)
 

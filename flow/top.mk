@@ -3,7 +3,10 @@
 BUILD ?= build
 TOP_WORK = $(abspath $(BUILD))/hake_sf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/base
-TOP_CORES ?= 4
+# Thread counts are pinned: a run repeats exactly only at the same count.
+# The detailed router alone gets 12 of the machine's 15 cores.
+TOP_CORES ?= 8
+TOP_DRT_CORES ?= 12
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -45,7 +48,8 @@ top-cts:
 	$(TOP_ORFS) cts
 
 top-route:
-	$(TOP_ORFS) route
+	$(TOP_ORFS) grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-route TOP_CORES=$(TOP_DRT_CORES)
 
 top-final:
 	$(TOP_ORFS) finish
