@@ -190,3 +190,16 @@ placement figures use placement parasitics and ideal clocks.
      - not run
      - 376.4 x 272.4 um core
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, converging placement through repair and detailed routing
+     - 6ab5c6b (RTL of 4a9f8b7)
+     - ``hake_sf``
+     - GDS; whole sign-off run not finished (the machine and the build were
+       lost while it ran)
+     - +1.5 (``func``, global routes after repair); own macro check on the
+       extracted routing -55.5 (``u_slice_3/bist_fail[10]``)
+     - not recorded
+     - +20.0 (``func`` at FF, global routes after repair)
+     - 0 (806,997 um of wire)
+     - 0 after the sixth detailed-routing pass (21,948 after the first)
+     - 376.4 x 272.4 um core; 100,519 um2 of cells with fill
+     - `Top routing and power grid <hake_sf_route.rst>`_
