@@ -1,5 +1,5 @@
 name,figure,value
-hake_slice,bench_bist_cycles,2826
+hake_slice,bench_bist_cycles,2827
 hake_slice,bench_idle_latency_cycles,10
 hake_slice,bench_requests_per_cycle,0.978
 hake_slice,bench_requests_per_cycle_device_only,0.961
