@@ -4,9 +4,9 @@ BUILD ?= build
 TOP_WORK = $(abspath $(BUILD))/hake_sf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/base
 # Thread counts are pinned: a run repeats exactly only at the same count.
-# The detailed router alone gets 12 of the machine's 15 cores.
+# The detailed router alone gets 14 of the machine's 15 cores.
 TOP_CORES ?= 8
-TOP_DRT_CORES ?= 12
+TOP_DRT_CORES ?= 14
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
