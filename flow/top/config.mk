@@ -120,6 +120,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 
+# Repair of the routed top on its extracted wires: threshold voltage swaps
+# only, with the 60 ps target around a macro (and 5 ps for the difference
+# between this extraction and sign-off's) as extra setup uncertainty at the
+# ends of those paths; 35 ps is the func SDC's own setup uncertainty.
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW)/eco.tcl
+export ECO_MACRO_SLACK = 65
+export ECO_SETUP_UNCERTAINTY = 35
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
