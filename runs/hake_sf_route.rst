@@ -466,6 +466,117 @@ The macro-slack check on the global routes had found +100.8 ps on the
 same build; the two misses on the extracted wiring were not diagnosed
 before the build was lost (below).
 
+The build remade on a new machine
+---------------------------------
+
+The machine that held the routed build was replaced. Both levels were made
+again from an empty ``build/`` with the committed files: the slice with
+``make slice-final slice-views`` (commit c38f654's flow, 8 threads), then
+the top with ``make top-place top-cts top-route top-final`` (8 threads a
+stage, the detailed router on 14 from commit 5af0a61).
+
+The new machine takes about twice as long per thread. The slice's stage
+times (8 threads), against the slice record's (its clock tree, global and
+detailed route times are of its pass 4, an earlier build of the slice, so
+they compare only roughly; its routed database check is of pass 5, the
+present flow, with the same 140 hold buffers and 14,479 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This machine
+     - Earlier machine
+   * - clock tree
+     - 2 min 15 s
+     - 58 s
+   * - global route
+     - 4 min 52 s
+     - 165 s
+   * - detailed route (16 passes here, 5,790 markers after the first)
+     - 60 min 42 s
+     - 1,898 s (20 passes)
+   * - routed database check and its hold repair (routes every net again)
+     - 72 min 11 s
+     - 2,143 s
+   * - whole slice build, synthesis to views
+     - 2 h 37 min
+     - not recorded
+
+The slice's whole run on the remade slice (``signoff run
+signoff/hake_slice.toml -j 4 --record``, 28 min 41 s) ends ``SIGNOFF PASS
+hake_slice: 27 passed``; every figure it writes to ``signoff.csv`` is the
+same as before but the bench's BIST count, 2,827 cycles against 2,826.
+``make slice-clock-report`` wrote the same six clock reports.
+
+The top repeats the lost build step for step so far: after the clock tree
+setup -83.6 ps and hold -112.9 ps before repair, +0.6 and +19.8 ps after,
+5,970 hold buffers (``4_1_cts.log``); global routing 806,997 um with no
+overflow, then 263 slew violations, 367 buffers, 6 threshold voltage swaps
+for setup and 253 hold endpoints (``5_1_grt.log``). Stage times: global
+placement 24 min 32 s, detailed placement 3 min 41 s, clock tree 6 min 59 s,
+global routing with repair 26 min 40 s (178 hold buffers, as before).
+Detailed routing started on 14 threads at 16:55 UTC on 2026-12-21; its
+first pass stood at 4,638 violations at 20 % after 6 min 20 s. Its result
+and the whole run of the top are not part of this record.
+
+How far the global routes' estimate is from the extracted wires
+---------------------------------------------------------------
+
+The routed top's macro-slack misses (-55.5 ps) lay on paths that the
+repair after global routing had left above zero. To see how far the
+estimate that the repair works on moves once the wires are real, every
+setup endpoint of the routed slice was timed twice in ``func`` at SS with
+propagated clocks (a scratch script, not committed): on ``5_1_grt.odb``
+with global-route parasitics and the flow's layer values, and on
+``6_final.odb`` with the flow's extraction.
+
+::
+
+   endpoints            4,111
+   extracted - estimate median +4.3 ps, 5th percentile -28.6 ps, worst -56.8 ps
+   endpoints with estimated slack under 50 ps: median +54.4 ps, 5th percentile +42.6 ps
+   endpoints with estimated slack 50 to 150 ps: median +12.6 ps, 5th percentile -23.3 ps
+
+The estimate is not optimistic on the whole, but a single path moves by up
+to 57 ps either way (the worst are the slice's queue registers, near the
+hold buffers that the routed database check added). A repair that aims at
+zero before detailed routing cannot hold a 60 ps target afterwards.
+
+Repair after detailed routing
+-----------------------------
+
+``flow/top/eco.tcl`` now runs in the top's finish step
+(``POST_DENSITY_FILL_TCL``). It extracts the routed top, gives the clock
+pins of the macros and slices, and of the registers at the end of paths out
+of them that keep less than 80 ps, 95 ps of setup uncertainty (the SDC's
+35 ps and the 60 ps target), and swaps the regular-threshold cells of every
+failing path to their low-threshold twins, a round at a time. A twin has
+the same footprint and pins, so no wire changes. Trials of the stage on a
+copy of the routed slice (``make -f flow/slice.mk slice-orfs-run``, one
+thread):
+
+::
+
+   target 130 ps (a test value, to force misses):
+   ECO: 12 macro clock pins and 11 register clock pins take 165.0 ps of setup uncertainty
+   ECO: worst setup slack -100.0 ps with the macro target, worst hold slack 16.6 ps
+   ECO: round 1, 18 failing paths, 39 cells swapped
+   ECO: 39 threshold voltage swaps, worst setup slack now -57.1 ps with the macro target, worst hold slack 15.8 ps
+
+   target 60 ps:
+   ECO: worst setup slack 19.4 ps with the macro target, worst hold slack 16.6 ps
+   ECO: nothing to repair
+
+The swaps gained 43 ps on the worst path, less than the 115 ps that the top's
+worst miss needs. Two stronger repairs were tried and dropped: the
+resizer's own swap move also sized cells up (the stage stopped on
+``BUFx2_ASAP7_75t_R`` becoming ``BUFx3_ASAP7_75t_L``, which moves pins), and
+a repair that added and resized cells, followed by detailed routing of
+their nets alone with every other net keeping its wires, counted 269,397
+violations at 30 % of the router's first pass. Routing every net again, as
+the slice's own routed-database check does, would take hours at the top.
+
 Not run or not met
 ------------------
 
@@ -474,10 +585,14 @@ Not run or not met
   passed lock, design, placement, size, grid, equiv, coverage, bench
   (17 of 17) and lvs when it stopped; its structure check failed on unread
   write-data bits, reserved response bits and two constant read-data bits,
-  which signoff/hake_sf.toml now allows with their reasons. The build is
-  remade from the committed files (``make signoff``'s steps), and the
-  whole run and flat timing are recorded from the remade build.
-* The two macro-slack misses above are not repaired or diagnosed.
+  which signoff/hake_sf.toml now allows with their reasons. The remade
+  build had not finished detailed routing when this record was written, so
+  the top's whole run and flat timing are still open.
+* ``make signoff`` was not run as one command; its steps were run one by
+  one from an empty ``build/`` as written above.
+* The two macro-slack misses above are not repaired. The repair stage
+  after routing gains about 40 ps on a path; a margin for the paths around
+  macros in the repair before detailed routing was not tried.
 * The failing path of the padded build (-91.0 ps on its global routes) is
   gone in this build (+1.5 ps after repair) but was not looked at.
 * The StTNS of -166,877 ps printed in the repair log after global routing

@@ -13,14 +13,17 @@ at the SS corner, with memory BIST over APB and scan.
 <img src="runs/img/hake_slice_route.png" width="320" alt="Routed slice partition">
 
 The design is **not signed off** as a whole. The slice partition passes its
-whole sign-off run (`SIGNOFF PASS hake_slice`, 28 checks, at commit 20c438b
-on the slice built by the flow files of commit ade7dd1, and again at commit
-c38f654). The top, built with the flow of commit 6ab5c6b, was routed to a
-GDS with no overflow and no detailed-routing violation after six passes
-(see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)); on it the own
+whole sign-off run (`SIGNOFF PASS hake_slice`, at commit 20c438b on the
+slice built by the flow files of commit ade7dd1, at commit c38f654, and at
+commit 1466880 on a slice remade from the committed files on a new machine).
+The top, built with the flow of commit 6ab5c6b, was routed to a GDS with no
+overflow and no detailed-routing violation after six passes (see
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst)); on it the own
 macro-slack check failed on two slice pins (-55.5 and 41.4 ps against
 60 ps). That build was lost with its machine before its whole sign-off run
-had finished, so the top's whole run and flat timing across both levels are
+had finished. The remade top repeats it through global routing and was in
+detailed routing (three to four hours on the new machine, estimated) when this was
+written, so the top's whole run and flat timing across both levels are
 still open. RTL freeze is declared at commit 4a9f8b7 (see Status). Every
 miss stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -90,7 +93,10 @@ top's timing after the clock tree, -132.8 ps on those paths). From here an
 RTL change needs a reason from a report, a review or a failing test.
 
 Open: the top's whole sign-off run (with the drop on routed wiring), flat
-timing across both levels, the two macro-slack misses on the routed top,
+timing across both levels, the two macro-slack misses on the routed top
+(the top's finish step now runs a repair on the extracted wires,
+`flow/top/eco.tcl`, which swaps cells on failing paths to low-threshold
+twins; it gained 43 ps in a trial on the slice and has not run on the top),
 and the register files' power in the
 drop analysis (the limits add their estimate to the Liberty power where the
 requirements give it as the whole). Each is a row of
@@ -117,6 +123,14 @@ check), `make signoff` (both levels from a clean checkout to GDS, both
 sign-off runs and the project's own checks, each step run to its end; not yet run end to end), and
 `make check-all` (the project's own checks, each with a `-fails`
 target that shows it failing on a bad input from `tests/cases/`).
+
+Thread counts are pinned in `flow/slice.mk` and `flow/top.mk` (8 a stage,
+14 for the top's detailed router), since a run repeats exactly only at the
+same count. On the 15-core machine of commit 1466880 the slice takes
+2 h 37 min from synthesis to its views, and the top about 1 h 10 min to
+its global routes, then three to four hours of detailed routing (estimated
+from the earlier machine's 2 h 47 min on 8 threads; that machine was about
+twice as fast per thread).
 
 Tools the project needs, all on the machine's PATH: `signoff` (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
