@@ -543,6 +543,41 @@ to 57 ps either way (the worst are the slice's queue registers, near the
 hold buffers that the routed database check added). A repair that aims at
 zero before detailed routing cannot hold a 60 ps target afterwards.
 
+Where the macro-slack misses come from
+--------------------------------------
+
+The own check had passed on the lost build's global routes (+100.8 ps),
+but that run used placement parasitics and ideal clocks. The remade
+build's ``5_1_grt.odb`` was timed again the way its repair sees it: flow
+SDC, global-route parasitics, propagated clocks (a scratch script run with
+``make top-orfs-run``, not committed). The worst pins of the slices then
+already sit under 60 ps:
+
+::
+
+   u_slice_1/bist_fail[1]      5.2 ps
+   u_slice_3/bist_fail[11]    32.2
+   u_slice_3/bist_fail[3]     35.7
+   u_slice_3/cpl_holders[9]   65.0
+   u_slice_3/bist_fail[0]     66.4
+   u_slice_3/bist_fail[10]    69.7   (-55.5 ps on the lost build's extracted wires)
+   u_slice_1/cpl_holders[3]   88.5   (41.4 ps on the lost build's extracted wires)
+
+The path through ``u_slice_3/bist_fail[10]`` leaves the slice at 1,002 ps
+(its clock pin at 450 ps, the view's clock-to-output 552 ps), crosses the
+die to ``u_core_regs.hold_status[4]`` through three BUFx16f wire repeaters
+and three BUFx3 (704 ps from the slice pin to the OR tree, 161.5 ps on one
+repeated segment), and is captured by a register whose clock arrives at
+1,823 ps (69.7 ps of slack). The flow's repairs aim at zero, so every path
+that the estimate puts between 0 and about 120 ps can end under 60 ps once
+routed. Ways to close it, none tried yet: the 60 ps target as extra setup
+uncertainty at the ends of these paths already in the repairs after the
+clock tree and after global routing (the post-route stage below does this
+on extracted wires, but may only swap cells there); and for the
+``bist_fail`` paths, which carry the BIST result to a status register, a
+register stage beside each slice, an RTL change that this report would
+give the reason for.
+
 Repair after detailed routing
 -----------------------------
 
