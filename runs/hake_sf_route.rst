@@ -566,7 +566,7 @@ already sit under 60 ps:
 The path through ``u_slice_3/bist_fail[10]`` leaves the slice at 1,002 ps
 (its clock pin at 450 ps, the view's clock-to-output 552 ps), crosses the
 die to ``u_core_regs.hold_status[4]`` through three BUFx16f wire repeaters
-and three BUFx3 (704 ps from the slice pin to the OR tree, 161.5 ps on one
+and three BUFx3, then two OR5 gates (704 ps from the slice pin to the register's input, 161.5 ps on one
 repeated segment), and is captured by a register whose clock arrives at
 1,823 ps (69.7 ps of slack). The flow's repairs aim at zero, so every path
 that the estimate puts between 0 and about 120 ps can end under 60 ps once
