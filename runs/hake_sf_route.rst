@@ -516,9 +516,11 @@ overflow, then 263 slew violations, 367 buffers, 6 threshold voltage swaps
 for setup and 253 hold endpoints (``5_1_grt.log``). Stage times: global
 placement 24 min 32 s, detailed placement 3 min 41 s, clock tree 6 min 59 s,
 global routing with repair 26 min 40 s (178 hold buffers, as before).
-Detailed routing started on 14 threads at 16:55 UTC on 2026-12-21; its
-first pass stood at 4,638 violations at 20 % after 6 min 20 s. Its result
-and the whole run of the top are not part of this record.
+Detailed routing started on 14 threads at 16:55 UTC on 2026-12-21. Its
+first pass ended with 21,948 violations, the same count as the lost
+build's first pass on 8 threads, after about 62 minutes (41 minutes on the
+old machine). Its result and the whole run of the top are not part of this
+record.
 
 How far the global routes' estimate is from the extracted wires
 ---------------------------------------------------------------
@@ -565,10 +567,10 @@ already sit under 60 ps:
 
 The path through ``u_slice_3/bist_fail[10]`` leaves the slice at 1,002 ps
 (its clock pin at 450 ps, the view's clock-to-output 552 ps), crosses the
-die to ``u_core_regs.hold_status[4]`` through three BUFx16f wire repeaters
-and three BUFx3, then two OR5 gates (704 ps from the slice pin to the register's input, 161.5 ps on one
-repeated segment), and is captured by a register whose clock arrives at
-1,823 ps (69.7 ps of slack). The flow's repairs aim at zero, so every path
+die to ``u_core_regs.hold_status[4]`` through three BUFx16f wire
+repeaters, three BUFx3 and two OR5 gates (704 ps from the slice pin to the
+register's input, 161.5 ps on one repeated segment), and is captured by a
+register whose clock arrives at 1,823 ps (69.7 ps of slack). The flow's repairs aim at zero, so every path
 that the estimate puts between 0 and about 120 ps can end under 60 ps once
 routed. Ways to close it, none tried yet: the 60 ps target as extra setup
 uncertainty at the ends of these paths already in the repairs after the
