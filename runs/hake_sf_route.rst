@@ -518,7 +518,7 @@ placement 24 min 32 s, detailed placement 3 min 41 s, clock tree 6 min 59 s,
 global routing with repair 26 min 40 s (178 hold buffers, as before).
 Detailed routing started on 14 threads at 16:55 UTC on 2026-12-21. Its
 first pass ended with 21,948 violations, the same count as the lost
-build's first pass on 8 threads, after about 62 minutes (41 minutes on the
+build's first pass on 8 threads and the same breakdown by layer, after 58 min 10 s (41 min 4 s on the
 old machine). Its result and the whole run of the top are not part of this
 record.
 
