@@ -580,6 +580,47 @@ on extracted wires, but may only swap cells there); and for the
 register stage beside each slice, an RTL change that this report would
 give the reason for.
 
+The 60 ps target in the repair after global routing
+----------------------------------------------------
+
+From this record's last commit on, the repair that follows global routing
+works with the target: ``flow/top/macro_margin.tcl`` (sourced by
+``pre_grt.tcl``) gives the clock pins of the macros and slices, and of the
+registers at the end of paths out of them that keep less than 160 ps on
+placement parasitics, 80 ps of setup uncertainty over the SDC's 35 ps (the
+60 ps target and 20 ps for the way detailed routing moves a path), and
+``post_grt.tcl`` takes it back to 35 ps before the SDC is written for
+routing. Only the outputs whose own slack is under the bound are searched,
+since a search through one pin times the whole top again (the first
+version, which searched all 638 outputs, had not finished after 11
+minutes and was stopped).
+
+The remade build's clock tree was taken through global routing again with
+it (``make top-orfs-grt``, 8 threads, 17 min 7 s):
+
+::
+
+   FLW: 26 of 638 macro outputs searched; 10 macro clock pins and 18 register clock pins take 115.0 ps of setup uncertainty for the repair; 0 paths end at ports
+   [INFO GRT-0018] Total wirelength: 791960 um          (no overflow on any layer)
+   [INFO RSZ-0038] Inserted 238 buffers in 157 nets.    (367 without the margin)
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+          0* | ... | -137.335 | ... | u_core_regs.hold_status\[4\]$_DFFE_PP_/D
+       final | ... |    0.100 | ... | u_core_regs.hold_status\[4\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 19 instances: 4 up, 0 up match, 0 down, 15 VT
+   [INFO RSZ-0032] Inserted 265 hold buffers.            (178 without the margin; hold +20.0 ps)
+   FLW: setup uncertainty back to 35 ps on 28 clock pins
+
+The same timing as above on the new ``5_1_grt.odb`` (flow SDC, global-route
+parasitics, propagated clocks): the worst slice pins now keep 71.2 ps
+(``u_slice_3/cpl_mid[0]``), 80.1 ps (``u_slice_3/bist_fail[9]``) and more,
+where they kept 5.2 ps without the margin. The wire is 15,037 um shorter;
+global routing itself changed because the router orders nets by their
+slack, which the margin's timing update set. Detailed routing of this
+global routing was not run in this session: on this machine it takes
+about four hours (the first pass of the build without the margin took
+58 min 10 s on 14 threads), and that run was stopped in its second pass
+to give the cores to this one.
+
 Repair after detailed routing
 -----------------------------
 
@@ -627,9 +668,10 @@ Not run or not met
   the top's whole run and flat timing are still open.
 * ``make signoff`` was not run as one command; its steps were run one by
   one from an empty ``build/`` as written above.
-* The two macro-slack misses above are not repaired. The repair stage
-  after routing gains about 40 ps on a path; a margin for the paths around
-  macros in the repair before detailed routing was not tried.
+* The two macro-slack misses above are not repaired. With the margin in
+  the repair after global routing every slice pin keeps at least 71.2 ps
+  on the global routes; whether they keep 60 ps once routed is open, and
+  the repair stage after routing gains about 40 ps on a path where not.
 * The failing path of the padded build (-91.0 ps on its global routes) is
   gone in this build (+1.5 ps after repair) but was not looked at.
 * The StTNS of -166,877 ps printed in the repair log after global routing

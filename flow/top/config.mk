@@ -119,6 +119,11 @@ export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+# Extra setup uncertainty at the ends of the paths around macros for the
+# repair after global routing: the 60 ps target and 20 ps for the way
+# detailed routing moves a path (flow/top/macro_margin.tcl)
+export MACRO_MARGIN = 80
 
 # Repair of the routed top on its extracted wires: threshold voltage swaps
 # only, with the 60 ps target around a macro (and 5 ps for the difference

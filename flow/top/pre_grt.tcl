@@ -27,3 +27,7 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# The 60 ps target around the macros, and a margin for detailed routing,
+# for the repair that follows global routing
+source $::env(HAKE_ROOT)/flow/top/macro_margin.tcl

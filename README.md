@@ -21,10 +21,13 @@ overflow and no detailed-routing violation after six passes (see
 [runs/hake_sf_route.rst](runs/hake_sf_route.rst)); on it the own
 macro-slack check failed on two slice pins (-55.5 and 41.4 ps against
 60 ps). That build was lost with its machine before its whole sign-off run
-had finished. The remade top repeats it through global routing and was in
-detailed routing (three to four hours on the new machine, estimated) when this was
-written, so the top's whole run and flat timing across both levels are
-still open. RTL freeze is declared at commit 4a9f8b7 (see Status). Every
+had finished. The remade top repeats it through global routing and the
+first detailed-routing pass; it was then taken through global routing
+again with the present flow, whose repair keeps 60 ps and a margin around
+the macros (every slice pin at least 71.2 ps on the global routes, no
+overflow). Its detailed routing (about four hours on the new machine) has
+not been run, so the top's whole run and flat timing across both levels
+are still open. RTL freeze is declared at commit 4a9f8b7 (see Status). Every
 miss stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -94,9 +97,11 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Open: the top's whole sign-off run (with the drop on routed wiring), flat
 timing across both levels, the two macro-slack misses on the routed top
-(the top's finish step now runs a repair on the extracted wires,
-`flow/top/eco.tcl`, which swaps cells on failing paths to low-threshold
-twins; it gained 43 ps in a trial on the slice and has not run on the top),
+(the repair after global routing now aims at 60 ps and 20 ps more around
+the macros, `flow/top/macro_margin.tcl`, and the top's finish step runs a
+repair on the extracted wires, `flow/top/eco.tcl`, which swaps cells on
+failing paths to low-threshold twins; it gained 43 ps in a trial on the
+slice; neither has reached a routed top),
 and the register files' power in the
 drop analysis (the limits add their estimate to the Liberty power where the
 requirements give it as the whole). Each is a row of
