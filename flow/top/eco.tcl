@@ -69,16 +69,29 @@ foreach cell $macro_cells {
 }
 set capture_pins {}
 set port_ends 0
-set ends [find_timing_paths -through $macro_outputs -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max [expr {$macro_slack + 20}]]
-foreach path $ends {
-  set pin [get_property $path endpoint_clock_pin]
-  if {$pin eq "" || $pin eq "NULL"} {
-    incr port_ends
-  } elseif {[lsearch -exact $macro_clock_pins $pin] < 0} {
-    lappend capture_pins $pin
+# A search through all outputs at once had not ended after 24 minutes at the
+# top (6_1_fill of the remade build), so, as in macro_margin.tcl, only the
+# outputs whose own worst slack is under the bound are searched, one at a
+# time.
+set bound [expr {$macro_slack + 20}]
+set searched 0
+foreach out $macro_outputs {
+  set slack [get_property $out slack_max]
+  if {$slack eq "" || $slack > $bound} {
+    continue
+  }
+  incr searched
+  foreach path [find_timing_paths -through $out -path_delay max -group_path_count 20 \
+                  -endpoint_path_count 1 -slack_max $bound] {
+    set pin [get_property $path endpoint_clock_pin]
+    if {$pin eq "" || $pin eq "NULL"} {
+      incr port_ends
+    } elseif {[lsearch -exact $macro_clock_pins $pin] < 0} {
+      lappend capture_pins $pin
+    }
   }
 }
+puts [format "ECO: %d of %d macro outputs searched" $searched [llength $macro_outputs]]
 set capture_pins [lsort -unique $capture_pins]
 set uncertainty [expr {$setup_uncertainty + $macro_slack}]
 set_clock_uncertainty -setup $uncertainty [concat $macro_clock_pins $capture_pins]
