@@ -120,10 +120,10 @@ report_checks -path_delay max -group_path_count 5 -format end
 # low-threshold twin of the same footprint and pins takes it, a round at a
 # time, until no path fails or no cell on the failing paths can change.
 # (The resizer's own swap move also sizes up, which moves pins.)
-source $::env(FASTROUTE_TCL)
-# A swap marks the cell's nets for the global router, whose incremental
-# mode must be open then; the guides that it rewrites are not used again.
-global_route -start_incremental
+# The global router is not opened in incremental mode around the swaps: on
+# the routed top (6_1_fill of the remade build) its -end_incremental tore up
+# the detailed wires of every net on a swapped cell, and sign-off found 323
+# of them open. A plain swapMaster keeps every wire.
 set db [ord::get_db]
 set swapped {}
 for {set round 1} {$round <= 40} {incr round} {
@@ -161,7 +161,19 @@ for {set round 1} {$round <= 40} {incr round} {
   }
   puts [format "ECO: round %d, %d failing paths, %d cells swapped" $round [llength $paths] [dict size $candidates]]
 }
-global_route -end_incremental
+set unwired 0
+foreach name $swapped {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+}
+if {$unwired > 0} {
+  utl::error FLW 960 "$unwired pins of swapped cells are on nets without wires."
+}
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
