@@ -59,3 +59,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Crossings between the core clock and the APB clock (Hake-SF plan, Reset
+# and crossings). The list follows the drafts of the first whole run of the
+# routed top, which found none listed.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "asynchronous core reset into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage"]
+reason = "asynchronous APB reset into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.clear_ecc_request", "u_apb.clear_proto_request", "u_apb.enable_request", "u_apb.start_request", "u_apb.status_echo", "u_apb.u_active_sync.sync_out", "u_core_regs.core_active", "u_core_regs.request_ack", "u_core_regs.status_toggle"]
+reason = "request levels held in the APB domain until the core acknowledges them, the acknowledge, the status toggle and its echo, and the core's active level, each a level from a register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.hold_status", "u_core_regs.hold_slice_fail", "u_core_regs.hold_top_fail", "u_core_regs.hold_cycles", "u_core_regs.hold_ecc_log", "u_core_regs.hold_proto_err"]
+to = ["u_apb.copy_status", "u_apb.copy_slice_fail", "u_apb.copy_top_fail", "u_apb.copy_cycles", "u_apb.copy_ecc_log", "u_apb.copy_proto_err"]
+reason = "held status copied into the APB domain only when the synchronized status toggle (u_apb.u_toggle_sync, from u_core_regs.status_toggle) differs from its echo; the core loads them in the cycle it flips the toggle, and only once the echo of the last flip has come back, so they hold still while the APB side copies them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.request_accept"]
+to = ["u_apb.pslverr"]
+reason = "the core sets its accept decision in the cycle it raises the acknowledge and holds both; pslverr takes it only once the synchronized acknowledge (u_apb.u_ack_sync, from u_core_regs.request_ack) is seen"
