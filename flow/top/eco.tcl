@@ -110,7 +110,7 @@ if {$slews > 0 || $loads > 0 || $hold < 0} {
 if {$setup >= 0} {
   puts "ECO: nothing to repair"
   if {$eco_out ne "$::env(RESULTS_DIR)/6_1_fill.odb"} {
-    orfs_write_db $eco_out
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $eco_out
   }
   return
 }
@@ -180,4 +180,25 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: %d threshold voltage swaps, worst setup slack now %.1f ps with the macro target, worst hold slack %.1f ps" \
   [llength $swapped] $setup $hold]
 report_checks -path_delay max -group_path_count 5 -format end
-orfs_write_db $eco_out
+
+# The database of this session has lost the router's patches (min-area
+# and the like): extract_parasitics drops them. Sign-off's routing check
+# counted 18,248 M2 min-area and 6,404 corner-spacing misses on the first
+# database written here. So the swaps go onto a fresh copy of the
+# database that the fill step wrote before this hook ran.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
+set fresh_block [[$fresh getChip] getBlock]
+set copied 0
+foreach name $swapped {
+  set inst [$fresh_block findInst $name]
+  set master_name [[[$block findInst $name] getMaster] getName]
+  set twin [$fresh findMaster $master_name]
+  if {$inst eq "NULL" || $twin eq "NULL"} {
+    utl::error FLW 961 "Swap of $name to $master_name cannot be copied to the routed database."
+  }
+  $inst swapMaster $twin
+  incr copied
+}
+odb::write_db $fresh $eco_out
+puts [format "ECO: %d swaps written to %s, a copy of the fill step's database" $copied [file tail $eco_out]]
