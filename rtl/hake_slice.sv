@@ -309,18 +309,9 @@ module hake_slice #(
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
-  // Checks
-  bit checks_armed;
-
-  hake_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // No second lookup to a set while one is past the queue and not yet written
   always @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n) begin
       one_lookup_per_set_at_e : assert (!(lk_valid && correct_valid && correct_lookup.set == lk_set));
       one_lookup_per_set_at_c : assert (!(lk_valid && compare_valid && compare_lookup.set == lk_set));
       one_lookup_per_set_at_o : assert (!(lk_valid && update_valid && update_set == lk_set));

@@ -21,15 +21,6 @@ module hake_slice_queue
   logic [ENTRIES-1:0] popped;
   lookup_t            entries [ENTRIES];
 
-  // Checks
-  bit checks_armed;
-
-  hake_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // Entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     lookup_t stored;
@@ -48,7 +39,7 @@ module hake_slice_queue
 
     // No second lookup to a set that is already queued
     always @(posedge clk) begin
-      if (rst_n && checks_armed) begin
+      if (rst_n) begin
         one_lookup_per_set : assert (!(push && occupied[entry] && stored.set == lookup.set));
       end
     end
@@ -75,7 +66,7 @@ module hake_slice_queue
 
   // Credits
   always @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n) begin
       no_push_when_full : assert (!(push && occupied[write_pointer]));
     end
   end

@@ -125,18 +125,9 @@ module hake_way
     end
   end
 
-  // Checks
-  bit checks_armed;
-
-  hake_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // Single port: the slot control never gives a read and a write in one cycle
   always @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n) begin
       no_read_during_write : assert (!(read && write));
     end
   end
