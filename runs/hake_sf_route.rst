@@ -615,11 +615,9 @@ parasitics, propagated clocks): the worst slice pins now keep 71.2 ps
 (``u_slice_3/cpl_mid[0]``), 80.1 ps (``u_slice_3/bist_fail[9]``) and more,
 where they kept 5.2 ps without the margin. The wire is 15,037 um shorter;
 global routing itself changed because the router orders nets by their
-slack, which the margin's timing update set. Detailed routing of this
-global routing was not run in this session: on this machine it takes
-about four hours (the first pass of the build without the margin took
-58 min 10 s on 14 threads), and that run was stopped in its second pass
-to give the cores to this one.
+slack, which the margin's timing update set. The detailed routing of the
+build without the margin was stopped in its second pass to give the cores
+to this one; this global routing was routed in detail later (below).
 
 Repair after detailed routing
 -----------------------------
@@ -655,25 +653,268 @@ their nets alone with every other net keeping its wires, counted 269,397
 violations at 30 % of the router's first pass. Routing every net again, as
 the slice's own routed-database check does, would take hours at the top.
 
+Detailed routing and the first whole run of the remade top
+-----------------------------------------------------------
+
+The global routing of the margin flow (commit 453fab1, above) was routed in
+detail with ``make top-route top-final`` (14 threads for the router, 8 for
+the rest), starting at 20:25 UTC on 2026-12-21 (``5_2_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+     - Largest class
+   * - 0
+     - 21,561
+     - 49 min 15 s
+     - M2 eolKeepOut 7,005
+   * - 1
+     - 4,281
+     - 1 h 6 min 42 s
+     - M2 eolKeepOut 1,689
+   * - 2
+     - 3,470
+     - 47 min 30 s
+     - M2 eolKeepOut 1,389
+   * - 3
+     - 214
+     - 28 min 26 s
+     - M2 eolKeepOut 102
+   * - 4
+     - 13
+     - 10 min 26 s
+     - M2 eolKeepOut 6
+   * - 5, 6 (guide tiles)
+     - 1, 1
+     - 1 min 40 s, 38 s
+     - M1 metal spacing 1
+   * - 7 (stubborn tiles)
+     - 0
+     - 6 min 11 s
+     - none
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 43:05:56, elapsed time = 03:30:55, memory = 22196.88 (MB), peak = 27880.74 (MB)
+   Total wire length = 696693 um.
+   Total number of vias = 577842.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The finish step runs the post-route repair (``flow/top/eco.tcl``) on the
+extracted wires. Its first form had not ended its search for the paths
+around the macros after 24 minutes (one search through all 638 slice and
+register-file outputs) and was stopped; the search now takes only the
+outputs whose own slack is under the bound, one at a time, as
+``macro_margin.tcl`` does (commit 0e94239). The stage then took 154 s:
+
+::
+
+   ECO: 12 of 638 macro outputs searched
+   ECO: 10 macro clock pins and 5 register clock pins take 100.0 ps of setup uncertainty; 0 paths from a macro to an output port are not covered
+   ECO: 56 slew and 0 capacitance violations, worst setup slack -71.5 ps with the macro target, worst hold slack -17.7 ps
+   ECO: the slew, capacitance and hold misses above are not repaired here
+   u_match.g_entry[1].u_wait_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1583.69 1655.22  -71.52 (VIOLATED)
+   u_match.g_entry[21].u_wait_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1595.82 1647.05  -51.23 (VIOLATED)
+   u_core_regs.hold_status[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1666.02 1712.01  -45.99 (VIOLATED)
+   ECO: round 1, 15 failing paths, 118 cells swapped
+   ECO: round 2, 2 failing paths, 13 cells swapped
+   ECO: round 3, 1 failing paths, 9 cells swapped
+   ECO: round 4, 1 failing paths, 6 cells swapped
+   ECO: 146 threshold voltage swaps, worst setup slack now 0.8 ps with the macro target, worst hold slack -17.7 ps
+
+The first whole run on that database found 323 nets open (``lvs``,
+``parasitics``) and flat timing refused it (316 loaded nets without
+parasitics). The database read in a scratch session (not committed)
+showed every signal net of 5_route.odb wired and 300 nets of
+6_1_fill.odb without wires: the stage had opened the global router's
+incremental mode around the swaps, and its ``-end_incremental`` tore up
+the detailed wires of every net on a swapped cell. A plain
+``swapMaster`` in a scratch session kept the wires. The stage now swaps
+without the global router and stops (FLW-0960) if a net of a swapped
+cell has no wire (commit b0a2924); the same 146 swaps then left every net
+wired. That first run was stopped; its other findings were the same as
+the second run's below, except the crossings and the gate-level runs,
+which the next two commits answer.
+
+Two more commits came from that first run:
+
+* ``signoff/hake_sf.toml`` listed no crossing, and ``crossings`` failed
+  on 110 of them in ``func`` and ``bist``. The entries now name the two
+  reset synchronizers, the nine levels into two-flop synchronizers, and the
+  held status registers and the accept decision, which the APB side takes
+  only behind the synchronized toggle or acknowledge (commit 4f6015c).
+* ``gatesim`` failed 24 of 24 runs on the top's synthesized netlist:
+  ``hake_slice_queue.sv:70: Assertion failed in
+  hake_sf_tb.dut.u_u_slice_3.u_queue.no_push_when_full`` at 1 ns. Sign-off
+  starts the netlist's flops from random states, and the slices (RTL at
+  this level) see their reset only two registers after the top's reset
+  synchronizer, so their assertions fired before any reset had acted. The
+  top's own modules arm their checks with ``hake_check_arm``; the slice's
+  three modules with assertions now do too (commit f7c7aa1). Only the
+  checks read the new flop, so synthesis drops it, as it does at the top;
+  the slice was not synthesized again to show this.
+
+The second whole run (``signoff run signoff/hake_sf.toml -j 12
+--record``, working tree of commit f7c7aa1 with the database of commit
+b0a2924's flow):
+
+::
+
+   PASS  lock, design, placement, size, structure, grid, equiv, bench (17 of 17), coverage,
+         parasitics, corners, crossings (9 of 9), gatesim (24 of 24), macros, power, mutants,
+         exceptions, constrained, sdc, ir, rtl, levels, goals
+   FAIL  electrical   10 of 19 items passed
+   FAIL  slack        46 of 54 items passed
+   FAIL  lvs          6 of 7 items passed
+   FAIL  clocks       14 of 21 items passed
+   FAIL  routing      4 of 20 items passed
+   FAIL  drc          2 of 9 items passed
+   SIGNOFF FAIL hake_sf (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical
+   real 47m6.203s
+
+   ir     drop/VDD 2.4079 % (at most 2.5), 16.9 mV at u_slice_3; drop/VSS 1.8444 %, 12.9 mV at u_slice_1
+   power  342 mW on the run test=workload, mode func, corner TT
+   slack  setup func SS +0.8 ps, TT +176.2, FF +243.7; shift SS +3,917.8 ps
+          hold  func SS +31.7 ps, TT +7.2, FF -17.7; shift SS -419.1, TT -306.8, FF -242.1
+   coverage lines 100 % (729 of 729), branches 99.667 % (299 of 300)
+   mutants 28 of 30 and 19 of 20 caught
+
+The ``routing`` and ``drc`` misses came from the post-route repair
+again. The routing check says so itself:
+
+::
+
+   fail rules/Min_Area/M2: 18248 in .../routing/violations.txt: _00000_ at 37.665 163.737 um, ...
+   fail rules/Corner_Spacing/M3: 3778 in .../routing/violations.txt: ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+and ``drc`` found 36,265 ``V1.M2.EN.2`` (enclosure of V1 by M2), 3,105
+``M3.S.6`` and 766 ``M2.S.6`` (corner-to-corner) markers among others on
+219 of the die's 1,092 windows. The repair wrote its database from the
+session in which it had extracted the wires. It now applies its swaps to
+a fresh copy of the database that the fill step wrote before the hook ran
+(commit 1c715ee); on the same routing it again swapped 146 cells and
+wrote ``ECO: 146 swaps written to 6_1_fill.odb, a copy of the fill step's
+database``. The finish step was run again into a copy of the build
+folder (``make top-orfs-do-finish top-orfs-do-gds`` with ``TOP_WORK`` set,
+12 min), since ``make top-final`` would have started again from synthesis
+after the slice RTL commit above changed the files' dates; its results
+replaced the build's ``6_*`` files.
+
+On the database of the repeated finish step, ``signoff run
+signoff/hake_sf.toml --only routing,lvs,parasitics,drc -j 10 --out
+build/signoff/hake_sf_recheck`` (partial, so no sign-off):
+
+::
+
+   PASS  parasitics   3 of 3 items passed, 334 s
+   FAIL  lvs          7 of 8 items passed, 714 s
+           fail pending/*: nothing fails under the pending row hake_sf:lvs: remove the row
+   PASS  routing      5 of 5 items passed, 744 s
+
+So the routing misses and the three M2 shapes that the GDS lacked were
+all the router's patches; the ``lvs`` row was removed from the pending
+list. DRC of this recheck had not ended when this record was written.
+
+The slice-assertion commit was taken back (commit 2388c09): the slice's
+synthesis needs ``hake_check_arm.sv`` in its file list (CI's slice
+synthesis stopped with ``ERROR: Design elaboration failed``), and with it
+the slice maps to 12,159 cells where the committed RTL gives 11,945 with
+the same cell mix as the routed slice (``make -f flow/slice.mk
+slice-synth`` into scratch folders, 1 and 8 threads; the flop count,
+1,564, is the same). The logic is the same, ABC's result is not, so the
+routed slice would have to be built again. The gate-level runs therefore
+fail at the landed commit as in the first whole run, and are listed.
+
+The misses, read from the run's reports:
+
+* ``slack``: setup is met in every mode and corner. Hold misses at FF in
+  ``func`` and ``bist`` by 17.7 ps on five endpoints
+  (``u_match.victim_tag[133]`` to ``u_east.mark_mid[5]``'s scan input,
+  and four pins of ``u_slice_3`` at -8.1 to -2.5 ps; in flat timing the
+  worst of those is the path from ``scan_in[25]``). In ``shift`` it misses by up to
+  419.1 ps at SS on chain links from APB-clock registers to core
+  registers, and ``prdata`` misses its output hold by up to 250.2 ps. In
+  ``shift`` both clock roots carry ``scan_clk``, but the APB tree's
+  registers sit at 142.1 ps and the core tree's at 693.8 ps (SS,
+  ``runs/hake_sf_clock_6_final_slow.txt``): a link from an APB register
+  to a core register, and the APB outputs against the budgets that count
+  from the core registers' mean arrival, see the 552 ps between them. The
+  chains are stitched by location across both domains with no lockup
+  latch.
+* ``electrical``: 55 pins over the 320 ps slew limit at SS (8 at TT, 5
+  at FF), worst ``wire21787/A`` at 498.7 ps, the input of a wire repeater
+  that the repair after global routing placed. The post-route repair
+  counts these (56 in its own session) and does not repair them.
+* ``clocks``: clock slew at TT 90.0 ps against 60 ps on 331 of 6,508 clock
+  pins (worst ``u_match.g_entry[20].index[4]``), and the port registers'
+  skew at TT and FF 60.6 and 62.0 ps against 58.8 ps
+  (``u_east.snp_data[55]`` among 3 of 276).
+* ``lvs``: the GDS lacked three M2 shapes of the database, at (9.114,
+  93.537), (368.214, 162.423) and (9.114, 231.003) um: patches too (the
+  recheck above passes).
+
+Flat timing on the same database (``make flat-timing FLAT_JOBS=2``,
+10 min 14 s, ``runs/hake_sf_flat_timing.txt``): setup holds in every mode
+at both corners (worst +0.8 ps, ``u_west.response_data[8]`` to
+``u_match.rsp_unexpected`` at SS in ``func``, the same path and slack as
+the top alone). Hold misses where the top alone misses (-17.7 ps at FF in
+``func`` and ``bist``, -419.1 ps at SS and -242.1 ps at FF in ``shift``),
+and inside the slices, where the slice alone keeps 11.1 ps, the flat view
+finds -8.3 ps at FF in ``func`` (the same as the top's check at the
+slices' pins, -8.2 ps): the misses at the slices' scan inputs above.
+
+The own checks on the second database (``make -f flow/checks.mk
+check-all``): every check passes; the macro-slack check finds every side
+of a macro or slice at 72.6 ps or more (``u_slice_1/cpl_holders[2]``; the
+slice's 93.7 ps), where the lost build had -55.5 ps; channels 11.976 um;
+SLVT 0 % of 45,009 cells at the top; 28 of 28 chains shift; the
+four-state bench has no unknown control output after reset; the five
+checks on spoilt inputs fail as they should.
+
+Clock tree on the routed wires (``make top-clock-report
+TOP_CLOCK_STAGES=6_final``): at SS the core flops' mean insertion is
+693.8 ps and their skew 154.7 ps (between ``u_match``'s entries and
+``u_east``'s slots, as in the lost build), 191.1 ps over the top's and
+the slices' flops; the slices' clock pins are driven 262.5 to 312.4 ps
+ahead of the mean; the APB tree's 145 registers sit at 142.1 ps with
+5.0 ps of skew. The picture of the routed top is ``img/hake_sf_route.png``
+(``make top-route-image``).
+
+What the next build needs, from these reports (none of it tried yet):
+the APB tree delayed to the core tree's insertion, or the chains kept
+inside one clock tree with a lockup latch where they change (shift hold
+and ``prdata``); a slew margin in the repairs so that the extracted slew
+stays under 320 ps; a smaller clock fan-out at the leaves or stronger
+leaf buffers for the 60 ps clock slew at TT; and a hold repair on the
+extracted wires with the new nets routed again (the routed database check
+of the slice does this, routing every net again, which takes hours at the
+top).
+
 Not run or not met
 ------------------
 
-* The routed database of this build was lost with the machine it was built
-  on, before the whole sign-off run of the top had finished. That run had
-  passed lock, design, placement, size, grid, equiv, coverage, bench
-  (17 of 17) and lvs when it stopped; its structure check failed on unread
-  write-data bits, reserved response bits and two constant read-data bits,
-  which signoff/hake_sf.toml now allows with their reasons. The remade
-  build had not finished detailed routing when this record was written, so
-  the top's whole run and flat timing are still open.
+* The top's whole run fails: hold in every mode (``shift`` by up to
+  419.1 ps), slew on 55 pins at SS, clock slew at TT and the port
+  registers' skew, and, on the database of that run, routing, DRC and
+  three M2 shapes missing from the GDS (routing and the GDS shapes pass on
+  the database of commit 1c715ee's repair, DRC there is open). Each
+  remaining miss stands in ``signoff/pending`` with its figure.
+* The gate-level runs of the top fail at the landed commit (the slices'
+  unarmed assertions); the fix waits for the next slice build.
+* Mutant survivors of the top's run, not yet answered by a better test:
+  ``rtl/hake_clock_gate.sv:12`` ``'enable | test_enable'`` stuck at 1 in a
+  way's corrected-data clock gate, ``rtl/hake_core_regs.sv:237``
+  ``status_toggle`` stuck at 0 in ``status_toggle == echo_seen``, and
+  ``rtl/hake_core_regs.sv:245`` ``hold_load`` stuck at 1. The bars pass
+  (28 of 30, 19 of 20).
 * ``make signoff`` was not run as one command; its steps were run one by
-  one from an empty ``build/`` as written above.
-* The two macro-slack misses above are not repaired. With the margin in
-  the repair after global routing every slice pin keeps at least 71.2 ps
-  on the global routes; whether they keep 60 ps once routed is open, and
-  the repair stage after routing gains about 40 ps on a path where not.
-* The failing path of the padded build (-91.0 ps on its global routes) is
-  gone in this build (+1.5 ps after repair) but was not looked at.
+  one.
 * The StTNS of -166,877 ps printed in the repair log after global routing
   was not looked at.
 * Routing congestion of the placement with the routability mode off was not

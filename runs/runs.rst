@@ -203,3 +203,14 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the sixth detailed-routing pass (21,948 after the first)
      - 376.4 x 272.4 um core; 100,519 um2 of cells with fill
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top remade, margin in the repair after global routing, detailed routing, post-route swaps, first whole run
+     - 453fab1 flow, repair stage of b0a2924 (RTL of 4a9f8b7); the repair again at 1c715ee for the recheck
+     - ``hake_sf``
+     - GDS; whole sign-off run FAIL (23 passed; routing, drc, lvs, slack, clocks, electrical failed)
+     - +0.8 (``func`` at SS, whole run, extracted); every side of a macro or slice at least 72.6 (own check)
+     - 0 (setup, every mode and corner)
+     - -17.7 (``func`` at FF, 5 endpoints, -36.7 in all), -419.1 (``shift`` at SS, 26 endpoints)
+     - 0 (791,960 um global; 696,693 um routed)
+     - 0 after the eighth detailed-routing pass (21,561 after the first); sign-off's DRC failed on the database whose patches the repair had dropped
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_

@@ -16,31 +16,37 @@ The design is **not signed off** as a whole. The slice partition passes its
 whole sign-off run (`SIGNOFF PASS hake_slice`, at commit 20c438b on the
 slice built by the flow files of commit ade7dd1, at commit c38f654, and at
 commit 1466880 on a slice remade from the committed files on a new machine).
-The top, built with the flow of commit 6ab5c6b, was routed to a GDS with no
-overflow and no detailed-routing violation after six passes (see
-[runs/hake_sf_route.rst](runs/hake_sf_route.rst)); on it the own
-macro-slack check failed on two slice pins (-55.5 and 41.4 ps against
-60 ps). That build was lost with its machine before its whole sign-off run
-had finished. The remade top repeats it through global routing and the
-first detailed-routing pass; it was then taken through global routing
-again with the present flow, whose repair keeps 60 ps and a margin around
-the macros (every slice pin at least 71.2 ps on the global routes, no
-overflow). Its detailed routing (about four hours on the new machine) has
-not been run, so the top's whole run and flat timing across both levels
-are still open. RTL freeze is declared at commit 4a9f8b7 (see Status). Every
-miss stands in [signoff/pending](signoff/pending) with its figure.
+The top was routed with no detailed-routing violation after eight passes
+(3 h 31 min on 14 threads) and streamed to a GDS with its slices, and its
+first whole sign-off run finished on 2026-12-22 (working tree of commit
+f7c7aa1, see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)): `SIGNOFF
+FAIL hake_sf`, 23 checks passed, routing, drc, lvs, slack, clocks and
+electrical failed. Setup is met in every mode and corner (+0.8 ps at SS),
+every side of a macro or slice keeps at least 72.6 ps, the IR drop is
+2.41 % (VDD) and 1.84 % (VSS); hold misses by 17.7 ps at FF in `func` and
+by up to 419.1 ps in `shift`, where the APB and core clock trees meet on
+`scan_clk` 552 ps apart. The routing and DRC misses came from the
+post-route repair, which wrote a database that had lost the router's
+patches; the repair now writes a fresh copy (commit 1c715ee), and on
+that database routing and lvs pass (`--only` recheck, DRC still running
+when this was written). Flat timing
+across both levels has run (`runs/hake_sf_flat_timing.txt`): setup met,
+the same hold misses. RTL freeze is declared at commit 4a9f8b7 (see
+Status). Every miss stands in [signoff/pending](signoff/pending) with its
+figure.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
 [runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
-Bench, coverage and mutant figures come from `signoff run
-signoff/hake_sf.toml --only design,bench,coverage,mutants` at commit 70b1b80;
-slice figures from the whole run `signoff run signoff/hake_slice.toml` at
-commit 20c438b (recorded in [runs/signoff.csv](runs/signoff.csv)); top
-figures from the flow's own reports of the build at commit 70b1b80, recorded
-in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
+Bench, coverage and mutant figures come from the top's whole run of
+2026-12-22 (working tree of commit f7c7aa1; recorded in
+[runs/signoff.csv](runs/signoff.csv)) unless the row says otherwise; slice
+figures from the whole run `signoff run signoff/hake_slice.toml` at commit
+20c438b; earlier top figures from the flow's own reports of the builds
+named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst)).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -66,10 +72,16 @@ in [runs/hake_sf_place.rst](runs/hake_sf_place.rst).
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing and GDS | clean | no violation after 6 passes (2 h 47 min on 8 threads), no antenna fault, GDS merged with the slices; the whole run is open (the build was lost before it finished) | top route, build of commit 6ab5c6b's flow, `runs/hake_sf_route.rst` |
-| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | -55.5 ps (`u_slice_3/bist_fail[10]`) and 41.4 ps (`u_slice_1/cpl_holders[3]`), every other side at least 81.1 ps | `make check-macro-slack` on that routed build |
-| Top clock tree, routed | skew and insertion measured | insertion 696.3 ps, skew over the flops 144.9 ps at SS; slice pins driven 264 to 302 ps ahead | `make top-clock-report TOP_CLOCK_STAGES=6_final` on that build |
-| Flat timing across both levels | closes in all three modes | script written (`make flat-timing`), not run on a routed top | |
+| Top detailed routing and GDS | clean | no violation after 8 passes (3 h 31 min on 14 threads), no antenna fault, 696,693 um of wire, GDS merged with the slices; sign-off's routing, DRC and lvs (three M2 shapes) failed on the database that the post-route repair wrote without the router's patches; on the database of commit 1c715ee's repair routing and lvs pass, DRC not finished | top whole run, 2026-12-22 |
+| Top setup, SS, routed, 3 modes | slack at least 0 | +0.8 ps (`func`), +3,917.8 ps (`shift`) | top whole run |
+| Top hold, every corner, routed | slack at least 0 | -17.7 ps at FF in `func` and `bist` (5 endpoints); -419.1 ps at SS in `shift` (26 endpoints, APB-to-core chain links); `prdata` output hold -250.2 ps in `shift` | top whole run |
+| Top slew, routed | at most 320 ps | 498.7 ps at SS on a wire repeater, 55 pins over | top whole run |
+| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | clock slew 90.0 ps at TT on 331 pins; port skew 62.0 ps at FF | top whole run |
+| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.41 % VDD, 1.84 % VSS | top whole run |
+| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 72.6 ps (`u_slice_1/cpl_holders[2]`); the post-route repair swapped 146 cells to low threshold | `make check-macro-slack` on the routed top of 2026-12-22 |
+| Top clock tree, routed | skew and insertion measured | core tree 693.8 ps insertion, 154.7 ps skew over the flops at SS; APB tree 142.1 ps, 5.0 ps; slice pins driven 262.5 to 312.4 ps ahead | `make top-clock-report TOP_CLOCK_STAGES=6_final`, same build |
+| Flat timing across both levels | closes in all three modes | setup met (+0.8 ps at SS); hold -17.7 ps (`func`, FF), -419.1 ps (`shift`, SS), -8.3 ps at the slices' scan inputs | `make flat-timing`, same build, `runs/hake_sf_flat_timing.txt` |
+| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9 and equivalence passed; gate-level runs 24 of 24 failed at the landed RTL (slice assertions fire before reset, see pending); lines 100 %, branches 99.7 %; mutants 28 of 30 and 19 of 20 | top whole run |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
 [runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
@@ -84,9 +96,10 @@ messages and of the pipeline ([doc/model_check.rst](doc/model_check.rst)),
 the RTL of both levels at full size, the reference model and the
 self-checking testbench (twelve runs), the constraints of both levels by mode,
 the slice flow to GDS with its views and its whole sign-off run (PASS), the
-top placed within the period at SS, its clock tree and its global routing
-with timing met on the global routes, and the project's own checks of the
-targets that sign-off does not measure.
+top placed, routed and streamed to a GDS with setup met and every macro
+side at 60 ps or more, its first whole sign-off run and flat timing (both
+with the misses below), and the project's own checks of the targets that
+sign-off does not measure.
 
 **RTL freeze** is declared at the commit whose message begins "RTL freeze"
 (the one that adds this paragraph). Its last RTL changes came from reports:
@@ -95,17 +108,18 @@ commit 70b1b80) and relays the slices' `init_done` to the west region (the
 top's timing after the clock tree, -132.8 ps on those paths). From here an
 RTL change needs a reason from a report, a review or a failing test.
 
-Open: the top's whole sign-off run (with the drop on routed wiring), flat
-timing across both levels, the two macro-slack misses on the routed top
-(the repair after global routing now aims at 60 ps and 20 ps more around
-the macros, `flow/top/macro_margin.tcl`, and the top's finish step runs a
-repair on the extracted wires, `flow/top/eco.tcl`, which swaps cells on
-failing paths to low-threshold twins; it gained 43 ps in a trial on the
-slice; neither has reached a routed top),
-and the register files' power in the
-drop analysis (the limits add their estimate to the Liberty power where the
-requirements give it as the whole). Each is a row of
-[signoff/pending](signoff/pending).
+Open: the top's sign-off misses of its first whole run (hold in every
+mode, most of it in `shift`, where the APB tree's registers sit 552 ps
+ahead of the core tree's on `scan_clk`; slew on 55 pins; clock slew at TT
+and the port registers' skew), sign-off's DRC on the repaired database
+(running when this was written), the
+gate-level runs of the top (the slices' assertions fire from random
+starts before reset; arming them changes the slice's synthesis, so it
+waits for the next slice build), flat timing's hold misses, three mutant
+survivors that need better tests (route record), `make signoff` run as
+one command, and the register files' power in the drop analysis (the
+limits add their estimate to the Liberty power where the requirements give
+it as the whole). Each miss is a row of [signoff/pending](signoff/pending).
 
 ## Using it
 
@@ -133,9 +147,9 @@ Thread counts are pinned in `flow/slice.mk` and `flow/top.mk` (8 a stage,
 14 for the top's detailed router), since a run repeats exactly only at the
 same count. On the 15-core machine of commit 1466880 the slice takes
 2 h 37 min from synthesis to its views, and the top about 1 h 10 min to
-its global routes, then three to four hours of detailed routing (estimated
-from the earlier machine's 2 h 47 min on 8 threads; that machine was about
-twice as fast per thread).
+its global routes, 3 h 31 min of detailed routing on 14 threads, 9 min for
+the finish step with the post-route repair, and 47 min for its whole
+sign-off run.
 
 Tools the project needs, all on the machine's PATH: `signoff` (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
