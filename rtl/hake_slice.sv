@@ -309,13 +309,28 @@ module hake_slice #(
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Checks
+  // The checks wait for the reset to be low at an edge, since the slice's
+  // reset arrives two flops behind the top's synchronizer. Synthesis never
+  // sees them. Even an unread flop reorders the netlist that yosys-slang
+  // passes on, and ABC then picks different cells.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // No second lookup to a set while one is past the queue and not yet written
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       one_lookup_per_set_at_e : assert (!(lk_valid && correct_valid && correct_lookup.set == lk_set));
       one_lookup_per_set_at_c : assert (!(lk_valid && compare_valid && compare_lookup.set == lk_set));
       one_lookup_per_set_at_o : assert (!(lk_valid && update_valid && update_set == lk_set));
     end
   end
+`endif
 
 endmodule

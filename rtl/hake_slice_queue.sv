@@ -21,6 +21,25 @@ module hake_slice_queue
   logic [ENTRIES-1:0] popped;
   lookup_t            entries [ENTRIES];
 
+`ifndef SYNTHESIS
+  // Checks
+  // Armed and kept from synthesis as in hake_slice
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Credits
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
+      no_push_when_full : assert (!(push && occupied[write_pointer]));
+    end
+  end
+`endif
+
   // Entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     lookup_t stored;
@@ -38,9 +57,15 @@ module hake_slice_queue
     assign entries[entry] = stored;
 
     // No second lookup to a set that is already queued
+    // Synthesis keeps the empty reset test, since the queue's cells are
+    // numbered differently without it.
     always @(posedge clk) begin
       if (rst_n) begin
-        one_lookup_per_set : assert (!(push && occupied[entry] && stored.set == lookup.set));
+`ifndef SYNTHESIS
+        if (checks_armed) begin
+          one_lookup_per_set : assert (!(push && occupied[entry] && stored.set == lookup.set));
+        end
+`endif
       end
     end
   end
@@ -61,13 +86,6 @@ module hake_slice_queue
       write_pointer <= write_pointer + 2'(push);
       read_pointer <= read_pointer + 2'(pop);
       occupied <= (occupied | pushed) & ~popped;
-    end
-  end
-
-  // Credits
-  always @(posedge clk) begin
-    if (rst_n) begin
-      no_push_when_full : assert (!(push && occupied[write_pointer]));
     end
   end
 

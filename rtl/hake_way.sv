@@ -125,11 +125,23 @@ module hake_way
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks
+  // Armed and kept from synthesis as in hake_slice
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Single port: the slot control never gives a read and a write in one cycle
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       no_read_during_write : assert (!(read && write));
     end
   end
+`endif
 
 endmodule
