@@ -54,17 +54,35 @@ top-route:
 top-final:
 	$(TOP_ORFS) finish
 
+# Route ECO of the routed top: the APB tree's delay and hold in shift
+# (eco_shift.tcl), clock leaf splits, slew and hold repair and new guides
+# (eco_route.tcl), then detailed routing of the changed nets and the finish
+# steps as the flow variant eco, whose 6_final is the top's final layout
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
+TOP_ECO_ARGS = ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef \
+	ECO_SHIFT_DB=$(TOP_FINAL_RESULTS)/7_1_shift.odb ECO_GRT_DB=$(TOP_FINAL_RESULTS)/5_1_grt.odb
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_FINAL_RESULTS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_shift.tcl RUN_LOG_NAME_STEM=7_1_eco_shift $(TOP_ECO_ARGS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route $(TOP_ECO_ARGS)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=eco TOP_CORES=$(TOP_DRT_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Clock arrivals of the top after the tree and on the final layout, one corner a session
-TOP_CLOCK_STAGES ?= 4_cts 6_final
+# (entries are flow variant:stage)
+TOP_CLOCK_STAGES ?= base:4_cts eco:6_final
 .PHONY: top-clock-report
 top-clock-report:
-	for stage in $(TOP_CLOCK_STAGES); do for corner in slow typical fast; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_clock.tcl RUN_LOG_NAME_STEM=report_clock_$${stage}_$$corner \
-	    TOP_CLOCK_STAGE=$$stage TOP_CLOCK_CORNER=$$corner || exit 1; \
+	for entry in $(TOP_CLOCK_STAGES); do variant=$${entry%%:*}; stage=$${entry#*:}; \
+	  for corner in slow typical fast; do \
+	    $(TOP_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/top/report_clock.tcl \
+	      RUN_LOG_NAME_STEM=report_clock_$${stage}_$$corner TOP_CLOCK_STAGE=$$stage TOP_CLOCK_CORNER=$$corner || exit 1; \
 	done; done
 
 # Picture of the routed top for its run record
 .PHONY: top-route-image
 top-route-image:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_image.tcl RUN_LOG_NAME_STEM=route_image \
-	  IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/img/hake_sf_route.png
+	  IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/img/hake_sf_route.png

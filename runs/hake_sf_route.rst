@@ -896,6 +896,96 @@ extracted wires with the new nets routed again (the routed database check
 of the slice does this, routing every net again, which takes hours at the
 top).
 
+Route ECO on the routed top
+---------------------------
+
+The misses of the first whole run are mended on the routed database by a
+scripted stage, ``make top-eco`` (``flow/top/eco_shift.tcl``,
+``flow/top/eco_route.tcl``), whose results form the flow variant ``eco``;
+its ``6_final`` is the top's final layout from here on, and sign-off,
+flat timing and the own checks read it. The stage starts from the base
+variant's ``6_final.odb`` and ``6_final.spef`` (commit 1c715ee's repair).
+
+In ``shift`` both clock muxes pass ``scan_clk``, so the APB tree's
+145 registers and the core tree's 6,363 have to land together. The first
+step reads the shift SDC at SS and FF and puts a chain of BUFx12 between
+``u_apb_clock_mux`` and its tree, one stage at a time, until the APB
+tree's mean arrival comes no closer to the core tree's. In ``func`` the
+APB clock is asynchronous to the core clock (its crossings are timed by
+``set_max_delay -ignore_clock_latency``), so the later insertion moves no
+timed path there. It then repairs hold in ``shift`` with 15 ps of margin:
+
+::
+
+   [INFO FLW-0971] Mean arrivals: core tree 775.3 ps at SS and 383.0 ps at FF, APB tree 339.2 and 171.0 ps
+   [INFO FLW-0972] 15 stages between u_apb_clock_mux and its tree: APB tree at 789.6 ps at SS and 384.1 ps at FF (estimated, against 775.3 and 383.0)
+   worst slack min -73.7
+   [INFO RSZ-0046] Found 103 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 234 hold buffers.
+   worst slack min 15.2
+
+(The arrivals of this session include the port's input transition,
+about 200 ps more than sign-off's figures, for both trees alike.)
+
+The second step reads the flow's SDC (``func`` with the test inputs
+free). Clock leaves whose worst register sees more than 55 ps of slew at
+SS (TT runs about 8 % lower, and the limit is 60 ps at TT) are split:
+the leaf buffer is copied with the same input, the registers are halved
+along the longer side of their box, and each buffer goes to the middle of
+its half. The flow's leaf buffers behind the match table's entry gates
+stood up to 50 um from every one of their registers. The leaves of port
+registers that arrive more than 40 ps after the port registers' mean at
+FF are split the same way, to bring the east strip's port registers
+earlier (sign-off had them 62.0 ps late against 58.8). Then
+``repair_design`` with 15 % slew and capacitance margin mends the slew
+misses, ``repair_timing -hold`` with 20 ps of margin the hold misses, the
+new and changed cells are legalized with every other cell locked, and
+every signal net is routed again:
+
+::
+
+   [INFO FLW-0974] 345 port registers, mean clock arrival 337.2 ps at FF; leaves to split: 65 for slew, 7 for late port registers
+   [INFO FLW-0976] 72 clock leaves split
+   [INFO RSZ-0034] Found 121 slew violations.
+   [INFO RSZ-0038] Inserted 108 buffers in 109 nets.
+   [INFO RSZ-0046] Found 297 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 429 hold buffers.
+   max displacement           68.0 u
+   Total          6201290       1236369           19.94%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 804324 um
+   worst slack max 37.3
+   worst slack min 5.0
+
+The last two lines are the flow SDC on the new global routes at SS and
+FF together. One corner at a time at TT on the same routes, the
+functional mode has setup +192.2 ps and hold +14.9 ps, and 21 register
+clock pins over 60 ps (worst 62.6 ps, ``u_match.g_entry[19].key[2]``, on
+two leaves of 14 registers that were not split, since their slew at SS
+was under 55 ps on the first routing). On the first build the global
+routes' estimate of clock slew was 4 % over the extracted figure (94.1
+against 90.0 ps).
+
+Three forms of the stage were tried and dropped on the way, each stopped
+within minutes of its cause showing:
+
+* Keeping the routed wires of the unchanged nets and letting the
+  detailed router mend the rest: its first pass took 24 min 32 s to
+  reach 30 % (the first build's router from scratch: 10 min 22 s), so
+  the whole route would have taken far longer than routing afresh. A
+  sign-off run of the slice and testbench runs shared the machine then,
+  which accounts for part of it, not for a factor of 2.4. With
+  the unchanged nets' guides dropped as well it was no faster.
+* The global router's incremental mode, opened on the routed database:
+  it reroutes only the nets that change after it starts, so 34 nets that
+  the shift step had changed kept guides that missed the pins of their
+  new hold buffers (EST-0026), and it sent some changed nets round half
+  the die (a repeater net of 108 um got guides over 206 um by 144 um, and
+  -1,160.9 ps of setup on the estimate). A full global route has neither.
+* The first split kept the leaf buffer in place and gave the copy the
+  registers farthest from it; on that form's global routes 21 pins were
+  still over 60 ps, worst 173 ps (a register 85 um from its buffer), so both
+  buffers now go to the middle of their halves.
+
 Not run or not met
 ------------------
 
