@@ -56,7 +56,8 @@ top-final:
 
 # Route ECO of the routed top: the APB tree's delay and hold in shift
 # (eco_shift.tcl), clock leaf splits, slew and hold repair and new guides
-# (eco_route.tcl), then detailed routing of the changed nets and the finish
+# (eco_route.tcl), slew repair on the new global routes (eco_repair.tcl),
+# then detailed routing of the changed nets and the finish
 # steps as the flow variant eco, whose 6_final is the top's final layout
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
 TOP_ECO_ARGS = ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef \
@@ -66,9 +67,21 @@ top-eco:
 	mkdir -p $(TOP_FINAL_RESULTS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_shift.tcl RUN_LOG_NAME_STEM=7_1_eco_shift $(TOP_ECO_ARGS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route $(TOP_ECO_ARGS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=7_3_eco_repair $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=eco TOP_CORES=$(TOP_DRT_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Timing of the route ECO's global routes, one corner and mode a session
+TOP_ESTIMATES ?= slow:func typical:func fast:func slow:shift fast:shift
+.PHONY: top-eco-estimate
+top-eco-estimate:
+	for entry in $(TOP_ESTIMATES); do corner=$${entry%%:*}; mode=$${entry#*:}; \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/report_estimate.tcl \
+	    RUN_LOG_NAME_STEM=estimate_$${mode}_$$corner ESTIMATE_CORNER=$$corner ESTIMATE_MODE=$$mode \
+	    ESTIMATE_DB=$(TOP_FINAL_RESULTS)/5_1_grt.odb ESTIMATE_REPORT=$(TOP_WORK)/estimate_$${mode}_$$corner.txt || exit 1; \
+	done
+	cat $(foreach entry,$(TOP_ESTIMATES),$(TOP_WORK)/estimate_$(lastword $(subst :, ,$(entry)))_$(firstword $(subst :, ,$(entry))).txt) > $(CURDIR)/runs/hake_sf_eco_estimate.txt
 
 # Clock arrivals of the top after the tree and on the final layout, one corner a session
 # (entries are flow variant:stage)

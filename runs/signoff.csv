@@ -31,7 +31,7 @@ hake_slice,excepted_endpoints,0
 hake_slice,exceptions,5
 hake_slice,hold_slack_ns,0.011012
 hake_slice,period_ns,1.176
-hake_slice,power_mw,78.8832
+hake_slice,power_mw,80.6403
 hake_slice,setup_slack_ns,0.019403
 hake_slice,synth_cells,11945
 hake_slice,timed_endpoints,12335

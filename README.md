@@ -14,8 +14,9 @@ at the SS corner, with memory BIST over APB and scan.
 
 The design is **not signed off** as a whole. The slice partition passes its
 whole sign-off run (`SIGNOFF PASS hake_slice`, at commit 20c438b on the
-slice built by the flow files of commit ade7dd1, at commit c38f654, and at
-commit 1466880 on a slice remade from the committed files on a new machine).
+slice built by the flow files of commit ade7dd1, at commit c38f654, at
+commit 1466880 on a slice remade from the committed files on a new machine,
+and at commit 939305d with its assertions armed and the new way RAM model).
 The top was routed with no detailed-routing violation after eight passes
 (3 h 31 min on 14 threads) and streamed to a GDS with its slices, and its
 first whole sign-off run finished on 2026-12-22 (working tree of commit
@@ -25,15 +26,19 @@ electrical failed. Setup is met in every mode and corner (+0.8 ps at SS),
 every side of a macro or slice keeps at least 72.6 ps, the IR drop is
 2.41 % (VDD) and 1.84 % (VSS); hold misses by 17.7 ps at FF in `func` and
 by up to 419.1 ps in `shift`, where the APB and core clock trees meet on
-`scan_clk` 552 ps apart. The routing and DRC misses came from the
-post-route repair, which wrote a database that had lost the router's
-patches; the repair now writes a fresh copy (commit 1c715ee), and on
-that database routing and lvs pass (`--only` recheck, DRC still running
-when this was written). Flat timing
-across both levels has run (`runs/hake_sf_flat_timing.txt`): setup met,
-the same hold misses. RTL freeze is declared at commit 4a9f8b7 (see
-Status). Every miss stands in [signoff/pending](signoff/pending) with its
-figure.
+`scan_clk` 552 ps apart. A route ECO on the routed top (`make top-eco`)
+delays the APB tree to the core tree's arrival, splits the slow clock
+leaves, repairs slew and hold on the extracted wires and routes the top
+again. Its global routes have no overflow and, on the estimate, meet setup
+and hold in `func` and `shift` at every corner with no pin over the slew
+limit and no clock pin over 60 ps at TT. Its detailed routing (about
+3 h 30 min) was not run in this session, so the figures of the first whole
+run stand until a whole run on the ECO's layout lands. The slice's assertions are now armed after reset without
+changing its netlist (commit 1b3f2bc), which the top's gate-level runs
+needed. Flat timing across both levels has run on the first routed top
+(`runs/hake_sf_flat_timing.txt`): setup met, the same hold misses. RTL
+freeze is declared at commit 4a9f8b7 (see Status). Every miss stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -44,7 +49,7 @@ Bench, coverage and mutant figures come from the top's whole run of
 2026-12-22 (working tree of commit f7c7aa1; recorded in
 [runs/signoff.csv](runs/signoff.csv)) unless the row says otherwise; slice
 figures from the whole run `signoff run signoff/hake_slice.toml` at commit
-20c438b; earlier top figures from the flow's own reports of the builds
+939305d (the same slack figures as at 20c438b); earlier top figures from the flow's own reports of the builds
 named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 [runs/hake_sf_route.rst](runs/hake_sf_route.rst)).
 
@@ -81,7 +86,8 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 72.6 ps (`u_slice_1/cpl_holders[2]`); the post-route repair swapped 146 cells to low threshold | `make check-macro-slack` on the routed top of 2026-12-22 |
 | Top clock tree, routed | skew and insertion measured | core tree 693.8 ps insertion, 154.7 ps skew over the flops at SS; APB tree 142.1 ps, 5.0 ps; slice pins driven 262.5 to 312.4 ps ahead | `make top-clock-report TOP_CLOCK_STAGES=6_final`, same build |
 | Flat timing across both levels | closes in all three modes | setup met (+0.8 ps at SS); hold -17.7 ps (`func`, FF), -419.1 ps (`shift`, SS), -8.3 ps at the slices' scan inputs | `make flat-timing`, same build, `runs/hake_sf_flat_timing.txt` |
-| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9 and equivalence passed; gate-level runs 24 of 24 failed at the landed RTL (slice assertions fire before reset, see pending); lines 100 %, branches 99.7 %; mutants 28 of 30 and 19 of 20 | top whole run |
+| Route ECO, global routes, one corner a session | setup and hold at least 0, slew at most 320 ps, clock slew at most 60 ps at TT, no overflow | setup +37.3 ps and hold +16.0 ps (`func`, SS), hold +6.7 ps (`func`, FF), hold +20.5 ps (`shift`, SS), +11.6 ps (`shift`, FF); no pin over the slew limit; worst clock pin slew 45.9 ps at TT; no overflow, 804,324 um; estimated wires, port skew not estimated | `make top-eco` through its global routes, then `make top-eco-estimate` (`runs/hake_sf_eco_estimate.txt`) |
+| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9 and equivalence passed; gate-level runs 24 of 24 failed at the RTL of that run and pass 24 of 24 with the slices' assertions armed (commit 1b3f2bc, `--only gatesim`); lines 100 %, branches 99.7 %; mutants 28 of 30 and 19 of 20, and 29 of 30 with the way RAM model of commit 939305d (`--only mutants`) | top whole run; `--only` runs named |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
 [runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
@@ -106,20 +112,23 @@ sign-off does not measure.
 the east strip takes `mark_mid` only with a victim (top placement report,
 commit 70b1b80) and relays the slices' `init_done` to the west region (the
 top's timing after the clock tree, -132.8 ps on those paths). From here an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The
+one RTL change since then arms the slices' assertions after reset (commit
+1b3f2bc), because the top's gate-level runs failed 24 of 24 on them; it is
+kept from synthesis, and the slice's synthesized database is byte for byte
+the same.
 
 Open: the top's sign-off misses of its first whole run (hold in every
 mode, most of it in `shift`, where the APB tree's registers sit 552 ps
 ahead of the core tree's on `scan_clk`; slew on 55 pins; clock slew at TT
-and the port registers' skew), sign-off's DRC on the repaired database
-(running when this was written), the
-gate-level runs of the top (the slices' assertions fire from random
-starts before reset; arming them changes the slice's synthesis, so it
-waits for the next slice build), flat timing's hold misses, three mutant
-survivors that need better tests (route record), `make signoff` run as
-one command, and the register files' power in the drop analysis (the
-limits add their estimate to the Liberty power where the requirements give
-it as the whole). Each miss is a row of [signoff/pending](signoff/pending).
+and the port registers' skew), which the route ECO of commit bb700a5
+answers on its global routes' estimate, with its detailed routing,
+finish step and whole run still to come; flat timing's hold misses; two mutant survivors
+of the top (`hake_core_regs.sv` lines 237 and 245) for which no check
+from the specification was found (route record); `make signoff` run as
+one command; and the register files' power in the drop analysis (the
+limits add their estimate to the Liberty power where the requirements
+give it as the whole). Each miss is a row of [signoff/pending](signoff/pending).
 
 ## Using it
 
