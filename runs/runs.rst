@@ -214,14 +214,14 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the eighth detailed-routing pass (21,561 after the first); sign-off's DRC failed on the database whose patches the repair had dropped
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
-   * - top, route ECO (APB tree delay, clock leaf splits, slew and hold repair, full global route)
-     - the commit of this row (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+   * - top, route ECO (APB tree delay, clock leaf splits, slew and hold repair, full global route), detailed routing, finish and whole run
+     - 6f91b99 (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
      - ``hake_sf``
-     - global route and slew repair on it; detailed routing not run
-     - +37.3 (``func`` at SS, global routes' estimate, one corner a session)
-     - not recorded
-     - +6.7 (``func`` at FF), +20.5 (``shift`` at SS), estimate
-     - 0 (804,324 um)
-     - not run (first form: 23,138 after the first detailed-routing pass, stopped)
-     - 376.4 x 272.4 um core
+     - GDS; whole sign-off run OPEN (26 passed; slack, clocks, electrical open)
+     - +5.4 (``func`` at SS, whole run, extracted); every side of a macro or slice at least 73.2 (own check); flat timing -72.3 into ``u_slice_3``
+     - 0 (setup, every mode and corner)
+     - +8.3 (``func`` at FF); -4.8 (``shift`` at TT, 8 endpoints), -4.7 (``shift`` at FF, 40 endpoints)
+     - 0 (804,324 um global; 704,611 um routed)
+     - 0 after the sixth detailed-routing pass (23,200 after the first); sign-off's DRC passes
+     - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_

@@ -17,26 +17,25 @@ whole sign-off run (`SIGNOFF PASS hake_slice`, at commit 20c438b on the
 slice built by the flow files of commit ade7dd1, at commit c38f654, at
 commit 1466880 on a slice remade from the committed files on a new machine,
 and at commit 939305d with its assertions armed and the new way RAM model).
-The top was routed with no detailed-routing violation after eight passes
-(3 h 31 min on 14 threads) and streamed to a GDS with its slices, and its
-first whole sign-off run finished on 2026-12-22 (working tree of commit
-f7c7aa1, see [runs/hake_sf_route.rst](runs/hake_sf_route.rst)): `SIGNOFF
-FAIL hake_sf`, 23 checks passed, routing, drc, lvs, slack, clocks and
-electrical failed. Setup is met in every mode and corner (+0.8 ps at SS),
-every side of a macro or slice keeps at least 72.6 ps, the IR drop is
-2.41 % (VDD) and 1.84 % (VSS); hold misses by 17.7 ps at FF in `func` and
-by up to 419.1 ps in `shift`, where the APB and core clock trees meet on
-`scan_clk` 552 ps apart. A route ECO on the routed top (`make top-eco`)
-delays the APB tree to the core tree's arrival, splits the slow clock
-leaves, repairs slew and hold on the extracted wires and routes the top
-again. Its global routes have no overflow and, on the estimate, meet setup
-and hold in `func` and `shift` at every corner with no pin over the slew
-limit and no clock pin over 60 ps at TT. Its detailed routing (about
-3 h 30 min) was not run in this session, so the figures of the first whole
-run stand until a whole run on the ECO's layout lands. The slice's assertions are now armed after reset without
+The top's route ECO (`make top-eco`, flow variant `eco`) was detail-routed
+with no violation after six passes (4 h 03 min on 14 threads), finished
+and streamed to a GDS, and its whole sign-off run finished on 2026-12-22
+(working tree of commit 6f91b99, see
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst) and
+[runs/hake_sf_eco_signoff.txt](runs/hake_sf_eco_signoff.txt)): `SIGNOFF
+OPEN hake_sf`, 26 checks passed, slack, clocks and electrical open.
+Routing, DRC, LVS, IR drop (2.46 % VDD, 1.89 % VSS), gate-level runs,
+crossings, equivalence, coverage and mutants pass. Setup is met in every
+mode (+5.4 ps at SS), and `func` and `bist` meet hold at every corner
+(+8.3 ps at FF); `shift` misses hold by 0.7 to 4.8 ps on 1 to 40
+endpoints, 6 pins are over the slew limit (worst 426.1 ps), and the port
+registers' skew is 66.6 ps against 58.8 ps. Clock slew passes (48.8 ps at
+TT, was 90.0). The first whole run of the top before the ECO (commit
+f7c7aa1) had missed hold by up to 419.1 ps and slew on 55 pins. The slice's assertions are now armed after reset without
 changing its netlist (commit 1b3f2bc), which the top's gate-level runs
-needed. Flat timing across both levels has run on the first routed top
-(`runs/hake_sf_flat_timing.txt`): setup met, the same hold misses. RTL
+needed. Flat timing across both levels on the ECO's layout
+(`runs/hake_sf_flat_timing.txt`) misses setup by 72.3 ps on paths into
+`u_slice_3`, where the top alone meets them; its cause is open. RTL
 freeze is declared at commit 4a9f8b7 (see Status). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
@@ -45,9 +44,12 @@ freeze is declared at commit 4a9f8b7 (see Status). Every miss stands in
 Figures name the run that made them; the runs are listed in
 [runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
-Bench, coverage and mutant figures come from the top's whole run of
-2026-12-22 (working tree of commit f7c7aa1; recorded in
-[runs/signoff.csv](runs/signoff.csv)) unless the row says otherwise; slice
+Bench, coverage and mutant figures come from the top's first whole run of
+2026-12-22 (working tree of commit f7c7aa1) unless the row says otherwise;
+"top whole run on the ECO" is the whole run on the route ECO's layout
+(working tree of commit 6f91b99, recorded in
+[runs/signoff.csv](runs/signoff.csv), console output in
+[runs/hake_sf_eco_signoff.txt](runs/hake_sf_eco_signoff.txt)); slice
 figures from the whole run `signoff run signoff/hake_slice.toml` at commit
 939305d (the same slack figures as at 20c438b); earlier top figures from the flow's own reports of the builds
 named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
@@ -77,15 +79,15 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing and GDS | clean | no violation after 8 passes (3 h 31 min on 14 threads), no antenna fault, 696,693 um of wire, GDS merged with the slices; sign-off's routing, DRC and lvs (three M2 shapes) failed on the database that the post-route repair wrote without the router's patches; on the database of commit 1c715ee's repair routing and lvs pass, DRC not finished | top whole run, 2026-12-22 |
-| Top setup, SS, routed, 3 modes | slack at least 0 | +0.8 ps (`func`), +3,917.8 ps (`shift`) | top whole run |
-| Top hold, every corner, routed | slack at least 0 | -17.7 ps at FF in `func` and `bist` (5 endpoints); -419.1 ps at SS in `shift` (26 endpoints, APB-to-core chain links); `prdata` output hold -250.2 ps in `shift` | top whole run |
-| Top slew, routed | at most 320 ps | 498.7 ps at SS on a wire repeater, 55 pins over | top whole run |
-| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | clock slew 90.0 ps at TT on 331 pins; port skew 62.0 ps at FF | top whole run |
-| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.41 % VDD, 1.84 % VSS | top whole run |
-| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 72.6 ps (`u_slice_1/cpl_holders[2]`); the post-route repair swapped 146 cells to low threshold | `make check-macro-slack` on the routed top of 2026-12-22 |
-| Top clock tree, routed | skew and insertion measured | core tree 693.8 ps insertion, 154.7 ps skew over the flops at SS; APB tree 142.1 ps, 5.0 ps; slice pins driven 262.5 to 312.4 ps ahead | `make top-clock-report TOP_CLOCK_STAGES=6_final`, same build |
-| Flat timing across both levels | closes in all three modes | setup met (+0.8 ps at SS); hold -17.7 ps (`func`, FF), -419.1 ps (`shift`, SS), -8.3 ps at the slices' scan inputs | `make flat-timing`, same build, `runs/hake_sf_flat_timing.txt` |
+| Top detailed routing and GDS | clean | route ECO: no violation after 6 passes (4 h 03 min on 14 threads), 704,611 um of wire, GDS merged with the slices; sign-off routing, DRC and lvs pass | top whole run on the ECO, 2026-12-22 |
+| Top setup, SS, routed, 3 modes | slack at least 0 | +5.4 ps (`func`, `bist`), +4,219.6 ps (`shift`) | top whole run on the ECO |
+| Top hold, every corner, routed | slack at least 0 | `func` and `bist` met (+8.3 ps at FF); `shift` -4.8 ps at TT (8 endpoints), -4.7 ps at FF (40), -0.7 ps at SS (1), at slice scan inputs and core-to-APB copies (was -419.1 ps before the ECO) | top whole run on the ECO |
+| Top slew, routed | at most 320 ps | 426.1 ps at SS on `place13058/A`, 6 pins over (was 55) | top whole run on the ECO |
+| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | clock slew 48.8 ps at TT (passes; was 90.0); port skew 65.6 ps at TT, 66.6 ps at FF | top whole run on the ECO |
+| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD, 1.89 % VSS | top whole run on the ECO |
+| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 73.2 ps (`u_slice_1/cpl_holders[7]`) | `make check-macro-slack` on the ECO's layout |
+| Top clock tree, routed | skew and insertion measured | core tree 691.7 ps insertion, 154.2 ps skew over the flops at SS; 195.8 ps over the top's and the slices' flops | `make top-clock-report TOP_CLOCK_STAGES=eco:6_final` |
+| Flat timing across both levels | closes in all three modes | setup -72.3 ps (`func`, `bist`, SS) on 8 endpoints in `u_slice_3` (the top alone: +115.9 ps at the slices' pins; cause open); hold -9.4 ps (`func`, FF, 1 endpoint), -4.6 ps (`shift`, FF) | `make flat-timing` on the ECO's layout, `runs/hake_sf_flat_timing.txt` |
 | Route ECO, global routes, one corner a session | setup and hold at least 0, slew at most 320 ps, clock slew at most 60 ps at TT, no overflow | setup +37.3 ps and hold +16.0 ps (`func`, SS), hold +6.7 ps (`func`, FF), hold +20.5 ps (`shift`, SS), +11.6 ps (`shift`, FF); no pin over the slew limit; worst clock pin slew 45.9 ps at TT; no overflow, 804,324 um; estimated wires, port skew not estimated | `make top-eco` through its global routes, then `make top-eco-estimate` (`runs/hake_sf_eco_estimate.txt`) |
 | Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9 and equivalence passed; gate-level runs 24 of 24 failed at the RTL of that run and pass 24 of 24 with the slices' assertions armed (commit 1b3f2bc, `--only gatesim`); lines 100 %, branches 99.7 %; mutants 28 of 30 and 19 of 20, and 29 of 30 with the way RAM model of commit 939305d (`--only mutants`) | top whole run; `--only` runs named |
 
@@ -118,12 +120,10 @@ one RTL change since then arms the slices' assertions after reset (commit
 kept from synthesis, and the slice's synthesized database is byte for byte
 the same.
 
-Open: the top's sign-off misses of its first whole run (hold in every
-mode, most of it in `shift`, where the APB tree's registers sit 552 ps
-ahead of the core tree's on `scan_clk`; slew on 55 pins; clock slew at TT
-and the port registers' skew), which the route ECO of commit bb700a5
-answers on its global routes' estimate, with its detailed routing,
-finish step and whole run still to come; flat timing's hold misses; two mutant survivors
+Open: the top's sign-off misses on the route ECO's layout (hold in
+`shift` by up to 4.8 ps, slew on 6 pins, the port registers' skew at
+66.6 ps), for which a post-route repair has not been run; flat timing's
+setup miss into `u_slice_3` (-72.3 ps) and hold misses; two mutant survivors
 of the top (`hake_core_regs.sv` lines 237 and 245) for which no check
 from the specification was found (route record); `make signoff` run as
 one command; and the register files' power in the drop analysis (the
@@ -156,7 +156,8 @@ Thread counts are pinned in `flow/slice.mk` and `flow/top.mk` (8 a stage,
 14 for the top's detailed router), since a run repeats exactly only at the
 same count. On the 15-core machine of commit 1466880 the slice takes
 2 h 37 min from synthesis to its views, and the top about 1 h 10 min to
-its global routes, 3 h 31 min of detailed routing on 14 threads, 9 min for
+its global routes, 3 h 31 min of detailed routing on 14 threads (4 h 03 min for the route
+ECO's full reroute), 9 min for
 the finish step with the post-route repair, and 47 min for its whole
 sign-off run.
 
