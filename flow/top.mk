@@ -47,20 +47,23 @@ top-orfs-%:
 top-cts:
 	$(TOP_ORFS) cts
 
+# Global routing, the ECO on the global routes, then detailed routing of
+# the ECO's layout (flow variant eco)
 top-route:
 	$(TOP_ORFS) grt
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-route TOP_CORES=$(TOP_DRT_CORES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=eco TOP_CORES=$(TOP_DRT_CORES)
 
 top-final:
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# Route ECO of the routed top: the APB tree's delay and hold in shift
-# (eco_shift.tcl), clock leaf splits, slew and hold repair and new guides
-# (eco_route.tcl), slew repair on the new global routes (eco_repair.tcl),
-# then detailed routing of the changed nets and the finish
-# steps as the flow variant eco, whose 6_final is the top's final layout
+# ECO on the flow's global routes: the APB tree's delay and hold in shift
+# (eco_shift.tcl), clock leaf splits and lifts, slew and hold repair and a
+# new global route (eco_route.tcl), slew repair on those routes
+# (eco_repair.tcl). Its 5_1_grt starts the flow variant eco, whose 6_final
+# is the top's final layout.
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
-TOP_ECO_ARGS = ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef \
+TOP_ECO_ARGS = ECO_BASE_DB=$(TOP_RESULTS)/5_1_grt.odb \
 	ECO_SHIFT_DB=$(TOP_FINAL_RESULTS)/7_1_shift.odb ECO_GRT_DB=$(TOP_FINAL_RESULTS)/5_1_grt.odb
 .PHONY: top-eco
 top-eco:
@@ -69,8 +72,6 @@ top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route $(TOP_ECO_ARGS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=7_3_eco_repair $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=eco TOP_CORES=$(TOP_DRT_CORES)
-	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing of the route ECO's global routes, one corner and mode a session
 TOP_ESTIMATES ?= slow:func typical:func fast:func slow:shift fast:shift

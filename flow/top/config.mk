@@ -120,6 +120,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+# Slew repair on the ECO's global routes (eco_repair.tcl): margin in
+# percent and the longest wire a driver keeps, in um
+export ECO_SLEW_MARGIN = 30
+export ECO_MAX_WIRE = 250
 # Extra setup uncertainty at the ends of the paths around macros for the
 # repair after global routing: the 60 ps target and 20 ps for the way
 # detailed routing moves a path (flow/top/macro_margin.tcl)

@@ -1,8 +1,13 @@
 # Route ECO in the flow's mode: clock leaf splits, slew and hold repair, then global routing again
 
 set eco_db $::env(ECO_SHIFT_DB)
-set eco_spef $::env(ECO_BASE_SPEF)
+set eco_spef ""
+if {[info exists ::env(ECO_BASE_SPEF)]} {
+  set eco_spef $::env(ECO_BASE_SPEF)
+}
 set eco_sdc $::env(SDC_FILE)
+# the shift stage's new nets have no global routes yet
+set eco_estimate placement
 source $::env(HAKE_ROOT)/flow/top/eco_load.tcl
 
 set db [ord::get_db]
@@ -143,44 +148,132 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
   }
 }
+# Port skew is judged per clock, so only the core clock's registers count.
 set port_clock_pins {}
 foreach name [dict keys $port_registers] {
-  set inst [lindex [split $name /] 0]
-  set pin [get_pins -quiet $inst/CLK]
-  if {$pin ne ""} {
-    set early [get_property $pin arrival_min_rise]
-    if {[string is double -strict $early] && abs($early) < 1e6} {
-      lappend port_clock_pins [list $pin $early]
-    }
+  set pin [get_pins -quiet [lindex [split $name /] 0]/CLK]
+  if {$pin ne "" && "clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend port_clock_pins $pin
   }
 }
-set total 0.0
-foreach entry $port_clock_pins {
-  set total [expr {$total + [lindex $entry 1]}]
+
+# Mean arrival of the port registers, the register farthest from it and
+# the count more than 58.8 ps from it (arrival_min_rise for FF,
+# arrival_max_rise for SS)
+proc port_spread {pins property} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin $property]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  set mean [expr {$total / max(1, [llength $arrivals])}]
+  set worst ""
+  set distance 0.0
+  set over 0
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {abs($arrival - $mean) > 58.8} {
+      incr over
+    }
+    if {abs($arrival - $mean) >= $distance} {
+      set distance [expr {abs($arrival - $mean)}]
+      set worst [get_full_name $pin]
+    }
+  }
+  return [list $mean $distance $worst $over [llength $arrivals] $arrivals]
 }
-set port_mean [expr {$total / max(1, [llength $port_clock_pins])}]
+
+proc report_port_spread {pins when} {
+  foreach property {arrival_max_rise arrival_min_rise} corner {SS FF} {
+    lassign [port_spread $pins $property] mean distance worst over count
+    utl::info FLW 977 [format "%s: %d port registers at %s, mean %.1f ps, farthest %s by %.1f ps, %d over 58.8 ps" \
+      $when $count $corner $mean $worst $distance $over]
+  }
+}
+report_port_spread $port_clock_pins "Before the ECO"
+
+lassign [port_spread $port_clock_pins arrival_min_rise] port_mean
 set late_leaves {}
-foreach entry $port_clock_pins {
+foreach entry [lindex [port_spread $port_clock_pins arrival_min_rise] 5] {
   lassign $entry pin early
-  if {$early > $port_mean + 40.0} {
+  if {$early > $port_mean + 20.0} {
     dict set late_leaves [[[sta::sta_to_db_pin $pin] getNet] getName] 1
   }
 }
-utl::info FLW 974 [format "%d port registers, mean clock arrival %.1f ps at FF; leaves to split: %d for slew, %d for late port registers" \
+utl::info FLW 974 [format "%d port registers, mean clock arrival %.1f ps at FF; leaves to split for slew: %d; leaves of late port registers: %d" \
   [llength $port_clock_pins] $port_mean [llength [slow_leaves]] [dict size $late_leaves]]
 
+# The east strip's port registers sit at the far end of the tree. On the
+# routed ECO of commit 1282e3f they arrived 66 ps after the port registers'
+# mean at TT and FF against 58.8 ps, and splitting their leaves had not
+# moved them, since the delay lies above the leaf. Their leaf buffer or
+# clock gate is fed one level up instead, from the input of the buffer that
+# drove it, which takes out one stage of about 30 ps. The estimate here
+# put them 20 ps or more nearer the mean than the extracted wires of that
+# build did, so every leaf of a register more than 20 ps late is lifted.
+# A buffer left with no load goes.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+eco_edit_start
+set lifted 0
+foreach name [dict keys $late_leaves] {
+  set driver [leaf_driver [$block findNet $name]]
+  if {$driver eq ""} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set input [clock_input $leaf]
+  if {$input eq ""} {
+    continue
+  }
+  set feed [$input getNet]
+  set parent_output [leaf_driver $feed]
+  if {$parent_output eq "" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} {
+    utl::warn FLW 978 "Leaf $name is not fed by a buffer and keeps its place in the tree."
+    continue
+  }
+  set parent [$parent_output getInst]
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  incr lifted
+  set loads 0
+  foreach term [$feed getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    [$parent findITerm A] disconnect
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $feed
+  }
+}
+utl::info FLW 979 "$lifted leaves of late port registers fed one level up the tree"
+
 set ::split_count 0
-foreach name [lsort -unique [concat [slow_leaves] [dict keys $late_leaves]]] {
+foreach name [slow_leaves] {
   split_leaf $block $name
 }
 utl::info FLW 976 "$::split_count clock leaves split"
+eco_edit_end
 
-# Slew, then hold with a margin for the gap between this extraction and
-# sign-off's. The resizer does not take the SPEF for the nets it changes
-# (EST-0027, it falls back to wire load models), and the wires are all routed
-# again below, so slew is judged again on the new global routes. Repairing
-# slew on the placement's estimate instead left 35 pins over the limit on
-# those routes, against 15 here.
+# Slew, then hold with a margin for the way detailed routing moves a path.
+# The wires are all routed again below, so slew is judged again on the new
+# global routes (eco_repair.tcl).
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -hold -hold_margin 20 -verbose
 report_worst_slack -max -digits 1
@@ -198,13 +291,12 @@ foreach inst [$block getInsts] {
 }
 legalize $block $movable
 
-# Every signal net is routed again, globally and then in detail. The
-# incremental global router, started on the routed top, sent some changed
-# nets round half the die (a 108 um repeater net over 200 um by 140 um of
-# guides, -1,161 ps of setup on the estimate). With the other wires kept,
-# the detailed router took 2.4 times as long per stretch of its first pass
-# as the first build's router from scratch, and with their guides dropped
-# as well it was no faster.
+# Every net is routed again from scratch, globally and then in detail. On
+# the routed top of commit 1282e3f the incremental global router sent some
+# changed nets round half the die (a 108 um repeater net over 200 um by
+# 140 um of guides), and the detailed router was slower with the other
+# wires kept than from scratch. Detailed wires exist only when this stage
+# runs on a routed database.
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -239,6 +331,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 estimate_parasitics -global_routing
 utl::info FLW 981 [format "%d leaves split again; %d leaves still over 55 ps at SS, %d slew violations" \
   [llength $again] [llength [slow_leaves]] [sta::max_slew_violation_count]]
+report_port_spread $port_clock_pins "On the new global routes"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,4 +1,4 @@
-# Route ECO in shift mode: the APB tree takes the core tree's insertion delay
+# Shift mode before detailed routing: the APB tree takes the core tree's insertion delay
 
 # In shift both trees carry scan_clk, and the scan chains cross between
 # them. On the first routed top the APB tree's registers sat at 142 ps and
@@ -9,11 +9,18 @@
 # core tree's arrival. In functional use the APB clock is asynchronous to
 # the core clock, so its later insertion changes no timed path there.
 set eco_db $::env(ECO_BASE_DB)
-set eco_spef $::env(ECO_BASE_SPEF)
+set eco_spef ""
+if {[info exists ::env(ECO_BASE_SPEF)]} {
+  set eco_spef $::env(ECO_BASE_SPEF)
+}
 set eco_sdc $::env(HAKE_ROOT)/constraints/hake_sf_shift.sdc
 source $::env(HAKE_ROOT)/flow/top/eco_load.tcl
 
 set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 report_worst_slack -min -digits 1
 
 # Clock mux at the root of a register's tree
@@ -84,6 +91,8 @@ lassign [tree_arrivals [dict get $tree_pins u_apb_clock_mux]] apb_slow apb_fast
 utl::info FLW 971 [format "Mean arrivals: core tree %.1f ps at SS and %.1f ps at FF, APB tree %.1f and %.1f ps" \
   $core_slow $core_fast $apb_slow $apb_fast]
 
+eco_edit_start
+
 # Chain of BUFx12 beside the mux, grown a stage at a time. The loads are
 # moved first, so that the root net's lost wire counts in the reference
 # and not in the chain's delay.
@@ -141,11 +150,37 @@ if {$stages == 0} {
   utl::error FLW 973 "No stage brings the APB tree closer to the core tree."
 }
 
-# Hold in shift, with the trees balanced
+eco_edit_end
+
+# Hold in shift, with the trees balanced. On the routed ECO of commit
+# 1282e3f a margin of 15 ps on the extracted wires left 40 endpoints at FF
+# and 8 at TT short by up to 4.8 ps, so the margin is 25 ps.
+# The resizer repairs on the placement's estimate: on global routes read
+# from the database, without the router's own data of this session, it
+# stops with EST-0104. Its cells are legalized without the global router,
+# which crashed in its incremental mode on their new nets (grt addDirtyNet),
+# and the next stage routes every net again.
+if {$::eco_incremental} {
+  estimate_parasitics -placement
+}
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+# New cells are legalized with every other cell locked
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 write_db $::env(ECO_SHIFT_DB)

@@ -17,7 +17,11 @@ whole sign-off run (`SIGNOFF PASS hake_slice`, at commit 20c438b on the
 slice built by the flow files of commit ade7dd1, at commit c38f654, at
 commit 1466880 on a slice remade from the committed files on a new machine,
 and at commit 939305d with its assertions armed and the new way RAM model).
-The top's route ECO (`make top-eco`, flow variant `eco`) was detail-routed
+The flow now runs the top's ECO on the base variant's global routes, so the
+top is detail-routed once (`make top-route`, see the route record's
+section The ECO before detailed routing); the top figures below still come
+from the route ECO of commit 1282e3f's flow, which started from the
+routed base variant. That route ECO (`make top-eco`, flow variant `eco`) was detail-routed
 with no violation after six passes (4 h 03 min on 14 threads), finished
 and streamed to a GDS, and its whole sign-off run finished on 2026-12-22
 (working tree of commit 6f91b99, see
