@@ -225,3 +225,25 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the sixth detailed-routing pass (23,200 after the first); sign-off's DRC passes
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - both levels rebuilt from clean; top ECO on the global routes, one detailed routing, finish and whole run
+     - a01fd15 (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+     - ``hake_sf``
+     - GDS; whole sign-off run OPEN (slack, electrical, routing open; clocks now pass)
+     - +10.0 (``func`` at SS, whole run, extracted); every side of a macro or slice at least 68.8 (own check); flat timing +10.0
+     - 0 (setup, every mode and corner)
+     - -13.0 (``func`` at FF, 5 endpoints), -32.8 (``shift`` at FF, 41 endpoints)
+     - 0 (global routes of the ECO; 714,233 um routed)
+     - 1 after the last detailed-routing pass (25,386 after the first); sign-off's DRC passes, its routing check counts the 1
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
+   * - slice rebuilt from clean, whole run
+     - 1282e3f (slice files as at 939305d)
+     - ``hake_slice``
+     - GDS, views, whole sign-off run PASS (27 passed)
+     - +19.4 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,171 core
+     - `Top routing and power grid <hake_sf_route.rst>`_

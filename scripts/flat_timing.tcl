@@ -464,7 +464,7 @@ foreach {check min_max} {setup max hold min} {
   # with_output_to_variable runs its command in a scope of its own, so the
   # command is built with its values.
   with_output_to_variable paths [list report_checks -to $pins -path_delay $min_max -group_path_count 5 \
-    -endpoint_path_count 1 -sort_by_slack -format full -fields {slew cap} -digits 1]
+    -endpoint_path_count 1 -sort_by_slack -format full -fields {slew cap input_pins} -digits 1]
   if {![string match "*slack (*" $paths]} {
     fail "report_checks gave no $check path"
   }
