@@ -47,31 +47,61 @@ top-orfs-%:
 top-cts:
 	$(TOP_ORFS) cts
 
-# Global routing, the ECO on the global routes, then detailed routing of
-# the ECO's layout (flow variant eco)
+# Global routing, the ECO on the global routes, detailed routing of the
+# ECO's layout (flow variant eco), then the repair on its extracted wires
+# and detailed routing again (flow variant post)
 top-route:
 	$(TOP_ORFS) grt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=eco TOP_CORES=$(TOP_DRT_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-post
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=post TOP_CORES=$(TOP_DRT_CORES)
 
 top-final:
-	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TOP_ORFS) FLOW_VARIANT=post do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # ECO on the flow's global routes: the APB tree's delay and hold in shift
 # (eco_shift.tcl), clock leaf splits and lifts, slew and hold repair and a
 # new global route (eco_route.tcl), slew repair on those routes
-# (eco_repair.tcl). Its 5_1_grt starts the flow variant eco, whose 6_final
-# is the top's final layout.
-TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
+# (eco_repair.tcl). Its 5_1_grt starts the flow variant eco.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
 TOP_ECO_ARGS = ECO_BASE_DB=$(TOP_RESULTS)/5_1_grt.odb \
-	ECO_SHIFT_DB=$(TOP_FINAL_RESULTS)/7_1_shift.odb ECO_GRT_DB=$(TOP_FINAL_RESULTS)/5_1_grt.odb
+	ECO_SHIFT_DB=$(TOP_ECO_RESULTS)/7_1_shift.odb ECO_GRT_DB=$(TOP_ECO_RESULTS)/5_1_grt.odb
 .PHONY: top-eco
 top-eco:
-	mkdir -p $(TOP_FINAL_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_shift.tcl RUN_LOG_NAME_STEM=7_1_eco_shift $(TOP_ECO_ARGS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route $(TOP_ECO_ARGS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=7_3_eco_repair $(TOP_ECO_ARGS)
-	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
+
+# Repair on the routed ECO's extracted wires (eco_post.tcl): hold in shift,
+# then slew and hold in func, and a new global route of every net. Its
+# 5_1_grt starts the flow variant post, whose 6_final is the top's final
+# layout.
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/post
+# Hold margin in ps at both repair corners. The slice's repair of its routed
+# database aimed 6 ps over its target, and the routed slice then read its
+# target within 1 ps; here the whole top is routed again, so 15 ps. The
+# endpoints under 15 ps at FF in the whole run at a01fd15 kept at least
+# 177 ps of setup at SS in func. Slew margin in percent under the
+# libraries' 320 ps limit: the routed wires are the ones that sign-off
+# extracts, and the new global routes follow the old ones, so 10 % (27
+# pins of standard cells on that layout; 213 at 20 %).
+TOP_POST_HOLD_MARGIN ?= 15
+TOP_POST_SLEW_MARGIN ?= 10
+TOP_POST_ARGS = ECO_POST_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	ECO_POST_HOLD_MARGIN=$(TOP_POST_HOLD_MARGIN) ECO_POST_SLEW_MARGIN=$(TOP_POST_SLEW_MARGIN) \
+	ECO_POST_SLEW_LIMIT=320 ECO_POST_REPEATER=BUFx12f_ASAP7_75t_R
+.PHONY: top-post
+top-post:
+	mkdir -p $(TOP_FINAL_RESULTS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_1_post_shift $(TOP_POST_ARGS) \
+	  ECO_POST_MODE=shift ECO_POST_IN=$(TOP_ECO_RESULTS)/6_final.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/8_1_shift.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_2_post_func $(TOP_POST_ARGS) \
+	  ECO_POST_MODE=func ECO_POST_IN=$(TOP_FINAL_RESULTS)/8_1_shift.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/5_1_grt.odb
+	cp $(TOP_ECO_RESULTS)/5_1_grt.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
 
 # Timing of the route ECO's global routes, one corner and mode a session
 TOP_ESTIMATES ?= slow:func typical:func fast:func slow:shift fast:shift
@@ -80,13 +110,13 @@ top-eco-estimate:
 	for entry in $(TOP_ESTIMATES); do corner=$${entry%%:*}; mode=$${entry#*:}; \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/report_estimate.tcl \
 	    RUN_LOG_NAME_STEM=estimate_$${mode}_$$corner ESTIMATE_CORNER=$$corner ESTIMATE_MODE=$$mode \
-	    ESTIMATE_DB=$(TOP_FINAL_RESULTS)/5_1_grt.odb ESTIMATE_REPORT=$(TOP_WORK)/estimate_$${mode}_$$corner.txt || exit 1; \
+	    ESTIMATE_DB=$(TOP_ECO_RESULTS)/5_1_grt.odb ESTIMATE_REPORT=$(TOP_WORK)/estimate_$${mode}_$$corner.txt || exit 1; \
 	done
 	cat $(foreach entry,$(TOP_ESTIMATES),$(TOP_WORK)/estimate_$(lastword $(subst :, ,$(entry)))_$(firstword $(subst :, ,$(entry))).txt) > $(CURDIR)/runs/hake_sf_eco_estimate.txt
 
 # Clock arrivals of the top after the tree and on the final layout, one corner a session
 # (entries are flow variant:stage)
-TOP_CLOCK_STAGES ?= base:4_cts eco:6_final
+TOP_CLOCK_STAGES ?= base:4_cts post:6_final
 .PHONY: top-clock-report
 top-clock-report:
 	for entry in $(TOP_CLOCK_STAGES); do variant=$${entry%%:*}; stage=$${entry#*:}; \
