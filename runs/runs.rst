@@ -236,6 +236,28 @@ placement figures use placement parasitics and ideal clocks.
      - 1 after the last detailed-routing pass (25,386 after the first); sign-off's DRC passes, its routing check counts the 1
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, repair on the routed database with wide wires on every layer
+     - working tree of 5305ab4, before its last change (RTL of 4a9f8b7)
+     - ``hake_sf``
+     - detailed routing, stopped after its seventh pass (1 h 52 min)
+     - +40.0 (``func`` at SS, estimate of the new global routes)
+     - not run
+     - +2.6 (``func``, estimate)
+     - 0
+     - 45 after passes 5 and 6 (24,589 after the first), stopped
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, repair on the routed database (hold in both modes, repeaters, wide M6 and M7 wires), detailed routing, finish and whole run
+     - 5305ab4 (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+     - ``hake_sf``
+     - GDS; whole sign-off run OPEN after the pending rows were updated (slack, electrical, drc, clocks open; routing passes)
+     - +15.2 (``func`` at SS, whole run, extracted); every side of a macro or slice at least 90.8 (own check); flat timing +15.2
+     - 0 (setup, every mode and corner)
+     - +5.6 (``func`` at FF); -1.3 (``shift`` at FF, 1 endpoint); flat timing +5.6
+     - 0 (822,747 um global; 718,869 um routed)
+     - 0 after the eighth detailed-routing pass (24,167 after the first); sign-off's DRC: 30 M6.W.3 at the wide M6 wires
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
    * - slice rebuilt from clean, whole run
      - 1282e3f (slice files as at 939305d)
      - ``hake_slice``

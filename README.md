@@ -19,27 +19,27 @@ commit 1466880 on a slice remade from the committed files on a new machine,
 at commit 939305d with its assertions armed and the new way RAM model,
 and on 2026-12-22 on a slice rebuilt from an empty build folder with the
 same figures).
-The top is now built with its ECO on the base variant's global routes and
-detail-routed once (`make top-route top-final`, flow variant `eco`). Built
-from an empty build folder at commit a01fd15 on 2026-12-22 and signed off
-as a whole (see [runs/hake_sf_route.rst](runs/hake_sf_route.rst), section
-The ECO before detailed routing, and
-[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), it is `SIGNOFF
-OPEN hake_sf` (26 passed) with slack, electrical and routing open. Setup is met in
-every mode (+10.0 ps at SS), the port registers' skew and the clock slew
-now pass, and DRC, LVS, IR drop (2.46 % VDD, 1.89 % VSS), power
-(349.3 mW), gate-level runs, crossings, equivalence, coverage and mutants
-pass. Hold misses at the slices' scan inputs (-13.0 ps at FF in `func`
-and `bist`, -32.8 ps in `shift`), 7 pins are over the slew limit (worst
-429.9 ps), and the detailed router left one M2 spacing marker. The route
-ECO of commit 1282e3f, which started from the routed base variant and
-routed the top twice, had missed hold in `shift` by 4.8 ps, slew on 6
-pins and the port skew (66.6 ps). The first whole run of the top before the ECO (commit
-f7c7aa1) had missed hold by up to 419.1 ps and slew on 55 pins. The slice's assertions are now armed after reset without
+The top is built with its ECO on the base variant's global routes, detail-routed
+(flow variant `eco`), then repaired on that routed database's own
+extraction and detail-routed again (`make top-route top-final`, flow
+variant `post`). Its whole run at commit 5305ab4 (see
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst), section The repair on
+the routed database, and [runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt))
+is `SIGNOFF OPEN hake_sf` with slack, electrical, drc and clocks open.
+Setup is met in every mode (+15.2 ps at SS), hold in `func` and `bist`
+(+5.6 ps at FF), and routing, LVS, IR drop (2.46 % VDD), power
+(349.3 mW), port skew, gate-level runs, crossings, equivalence, coverage
+and mutants pass. Hold misses in `shift` by 1.3 ps on one endpoint, 10
+pins are over the slew limit (worst 441.8 ps), the repair's wide M6 wires
+break the deck's M6.W.3 rule (30 markers), and one register clock pin is
+at 63.2 ps at TT. The layout before this repair (commit a01fd15) had missed
+hold by 32.8 ps, slew on 7 pins and one routing marker. The first whole
+run of the top before any ECO (commit f7c7aa1) had missed hold by up to
+419.1 ps and slew on 55 pins. The slice's assertions are now armed after reset without
 changing its netlist (commit 1b3f2bc), which the top's gate-level runs
-needed. Flat timing across both levels on the new layout
-(`runs/hake_sf_flat_timing.txt`) meets setup in every mode and misses hold
-at FF by 6.4 ps (`func`) and 13.9 ps (`shift`). RTL
+needed. Flat timing across both levels on the repaired layout
+(`runs/hake_sf_flat_timing.txt`) closes in every mode at both corners
+(setup +15.2 ps, hold +5.6 ps). RTL
 freeze is declared at commit 4a9f8b7 (see Status). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
@@ -50,10 +50,12 @@ Figures name the run that made them; the runs are listed in
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
 Bench, coverage and mutant figures come from the top's first whole run of
 2026-12-22 (working tree of commit f7c7aa1) unless the row says otherwise;
-"top whole run of a01fd15" is the whole run on the top built from an
-empty build folder at commit a01fd15 (recorded in
+"top whole run of 5305ab4" is the whole run on the top repaired on its
+routed database at commit 5305ab4 (recorded in
 [runs/signoff.csv](runs/signoff.csv), console output in
-[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), and "top whole
+[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), "top whole run of
+a01fd15" the one before that repair (its figures are in
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst)), and "top whole
 run on the ECO" the earlier one on the route ECO's layout (working tree of
 commit 6f91b99, console output in
 [runs/hake_sf_eco_signoff.txt](runs/hake_sf_eco_signoff.txt)); slice
@@ -86,15 +88,15 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing and GDS | clean | one M2 spacing marker at `u_slice_2` left by the router (1 h 40 min on 14 threads, 714,233 um of wire), GDS merged with the slices; sign-off DRC and lvs pass, its routing check counts the marker (the route ECO of 1282e3f: no marker) | top whole run of a01fd15 |
-| Top setup, SS, routed, 3 modes | slack at least 0 | +10.0 ps (`func`, `bist`); +5.4 ps on the route ECO | top whole run of a01fd15 |
-| Top hold, every corner, routed | slack at least 0 | -13.0 ps at FF in `func` and `bist` (5 endpoints); `shift` -32.8 ps at FF (41), -11.3 ps at TT (6), at the slices' scan inputs; the route ECO of 1282e3f: `func` met, `shift` -4.8 ps | top whole run of a01fd15 |
-| Top slew, routed | at most 320 ps | 429.9 ps at SS on `wire23323/A`, 7 pins over (the route ECO of 1282e3f: 6, before it 55) | top whole run of a01fd15 |
-| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | both pass (the route ECO of 1282e3f: port skew 66.6 ps at FF) | top whole run of a01fd15 |
-| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD, 1.89 % VSS | top whole run of a01fd15 |
-| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 68.8 ps (`u_slice_1/cpl_holders[1]`) | `make check-macro-slack` on the layout of a01fd15 |
-| Top clock tree, routed | skew and insertion measured | core tree 697.3 ps insertion, 141.5 ps skew over the flops at SS; worst clock pin slew 57.9 ps at TT | `make top-clock-report TOP_CLOCK_STAGES=eco:6_final` on the layout of a01fd15 |
-| Flat timing across both levels | closes in all three modes | setup +10.0 ps (`func`, `bist`, SS); hold -6.4 ps (`func`, `bist`, FF, 2 endpoints), -13.9 ps (`shift`, FF, 37); the route ECO of 1282e3f missed setup by 72.3 ps into `u_slice_3`, cause not found | `make flat-timing` on the layout of a01fd15, `runs/hake_sf_flat_timing.txt` |
+| Top detailed routing and GDS | clean | no marker after the repair's routing (1 h 34 min on 14 threads, 718,869 um of wire); sign-off's routing check and lvs pass, its DRC counts 30 M6.W.3 at the repair's wide M6 wires (a01fd15: one M2 spacing marker, DRC clean) | top whole run of 5305ab4 |
+| Top setup, SS, routed, 3 modes | slack at least 0 | +15.2 ps (`func`, `bist`); +10.0 ps at a01fd15 | top whole run of 5305ab4 |
+| Top hold, every corner, routed | slack at least 0 | +5.6 ps at FF in `func` and `bist`; `shift` -1.3 ps at FF on one endpoint (`scan_in[18]` to `u_slice_1/scan_in[2]`), +15.0 ps at TT; at a01fd15 -13.0 ps (`func`) and -32.8 ps (`shift`) | top whole run of 5305ab4 |
+| Top slew, routed | at most 320 ps | 441.8 ps at SS on `wire21765/A`, 10 pins over (a01fd15: 7, the route ECO of 1282e3f: 6, before it 55) | top whole run of 5305ab4 |
+| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | port skew passes (52.8 ps); one register clock pin at 63.2 ps at TT (both passed at a01fd15) | top whole run of 5305ab4 |
+| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD | top whole run of 5305ab4 |
+| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 90.8 ps (`u_slice_1/cpl_holders[2]`) | `make check-macro-slack` on the layout of 5305ab4 |
+| Top clock tree, routed | skew and insertion measured | core tree 696.5 ps insertion, 135.2 ps skew over the flops at SS; worst clock pin slew 63.2 ps at TT (a01fd15: 697.3, 141.5 and 57.9 ps) | `make top-clock-report TOP_CLOCK_STAGES=post:6_final` on the layout of 5305ab4 |
+| Flat timing across both levels | closes in all three modes | closes: setup +15.2 ps (`func`, `bist`, SS); hold +5.6 ps (`func`, `bist`, FF), +18.3 ps (`shift`, FF); at a01fd15 hold missed by 6.4 and 13.9 ps | `make flat-timing` on the layout of 5305ab4, `runs/hake_sf_flat_timing.txt` |
 | Top ECO, global routes, one corner a session | setup and hold at least 0, slew at most 320 ps, clock slew at most 60 ps at TT, no overflow | setup -4.8 ps (`func`, SS), hold +20.1 ps (`func`, FF), +58.0 and +13.7 ps (`shift`, SS and FF); 4 pins over the slew limit at SS; worst clock pin slew 48.2 ps at TT; estimated wires | `make top-eco`, then `make top-eco-estimate` (`runs/hake_sf_eco_estimate.txt`), commit a01fd15 |
 | Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9 and equivalence passed; gate-level runs 24 of 24 failed at the RTL of that run and pass 24 of 24 with the slices' assertions armed (commit 1b3f2bc, `--only gatesim`); lines 100 %, branches 99.7 %; mutants 28 of 30 and 19 of 20, and 29 of 30 with the way RAM model of commit 939305d (`--only mutants`) | top whole run; `--only` runs named |
 
@@ -127,10 +129,12 @@ one RTL change since then arms the slices' assertions after reset (commit
 kept from synthesis, and the slice's synthesized database is byte for byte
 the same.
 
-Open: the top's sign-off misses on the layout of commit a01fd15's flow
-(hold at the slices' scan inputs by up to 32.8 ps at FF, slew on 7 pins,
-one M2 spacing marker), for which a post-route repair has not been run;
-flat timing's hold misses at FF; two mutant survivors of the top
+Open: the top's sign-off misses on the layout repaired at commit 5305ab4
+(hold in `shift` by 1.3 ps on one endpoint, slew on 10 pins, 30 M6.W.3
+markers at the repair's wide M6 wires, one clock pin at 63.2 ps at TT);
+the next form of the repair (wires three times as wide, or widened on M7
+alone, and the long nets across the slices mended before routing) has not
+been run; two mutant survivors of the top
 (`hake_core_regs.sv` lines 237 and 245), for which no test at the ports
 was found (the one property that catches them lies inside the design,
 where the mutant check does not look; route record); `make signoff` run
@@ -153,7 +157,8 @@ the top's synthesis with `signoff run --early`. It ends with a line
 Other targets: `make model` (the Murphi models, which need the Debian package
 `rumur`), `make -f flow/slice.mk slice-final slice-views` (the slice to GDS,
 LEF and Liberty), `make top-place`, `make top-cts`, `make top-route` (global
-routes, the ECO on them, detailed routing) and `make top-final` (the top
+routes, the ECO on them, detailed routing, the repair on the routed
+database and detailed routing again) and `make top-final` (the top
 through placement, or to GDS), `make flat-timing` (both levels flat, every mode at SS
 and FF), `make top-power-sources` (the bump feed points for sign-off's IR
 check), `make signoff` (both levels from a clean checkout to GDS, both
@@ -168,7 +173,8 @@ folder at commit a01fd15, the slice took 53 min from synthesis to its
 views, the top 26 min from its netlist to its global routes, 11 min for
 the ECO, 1 h 40 min of detailed routing on 14 threads, 4.5 min for the
 finish step with the post-route swaps, and 18 min for its whole sign-off
-run (the same steps had taken 2 h 37 min, about 1 h 10 min, 3 h 31 min
+run; on 2026-12-23 the repair on the routed database took about 15 min
+and its detailed routing 1 h 34 min (the same steps had taken 2 h 37 min, about 1 h 10 min, 3 h 31 min
 plus 4 h 03 min for the route ECO's second routing, 9 min and 47 min on
 the machine of commit 1466880).
 
