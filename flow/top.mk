@@ -59,6 +59,8 @@ top-route:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=post TOP_CORES=$(TOP_DRT_CORES)
 
 top-final:
+	$(TOP_ORFS) FLOW_VARIANT=post run RUN_SCRIPT=$(CURDIR)/flow/top/post_unblock.tcl RUN_LOG_NAME_STEM=8_4_unblock \
+	  UNBLOCK_DB=$(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) FLOW_VARIANT=post do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # ECO on the flow's global routes: the APB tree's delay and hold in shift
@@ -76,31 +78,60 @@ top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=7_3_eco_repair $(TOP_ECO_ARGS)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
 
-# Repair on the routed ECO's extracted wires (eco_post.tcl): hold in shift,
-# then slew and hold in func, and a new global route of every net. Its
+# Repair on the routed ECO's extracted wires (eco_post.tcl): clock drivers,
+# slew and hold in func, hold in shift, then a new global route of every
+# net with its own slew rounds and a hold repair on its estimate. Its
 # 5_1_grt starts the flow variant post, whose 6_final is the top's final
 # layout.
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/post
 # Hold margin in ps at both repair corners. The slice's repair of its routed
 # database aimed 6 ps over its target, and the routed slice then read its
-# target within 1 ps; here the whole top is routed again, so 15 ps. The
-# endpoints under 15 ps at FF in the whole run at a01fd15 kept at least
-# 177 ps of setup at SS in func. Slew margin in percent under the
-# libraries' 320 ps limit: the routed wires are the ones that sign-off
-# extracts, and the new global routes follow the old ones, so 10 % (27
-# pins of standard cells on that layout; 213 at 20 %).
-TOP_POST_HOLD_MARGIN ?= 15
-TOP_POST_SLEW_MARGIN ?= 10
+# target within 1 ps. Here the whole top is routed again: at 15 ps in both
+# modes the whole run at commit 5305ab4 read shift hold at FF -1.3 ps on
+# one endpoint, with the flow's extraction reading that path 6.6 ps better
+# than sign-off's, so shift takes 25 ps. The endpoints under 15 ps at FF in
+# the whole run at a01fd15 kept at least 177 ps of setup at SS in func.
+# Slew margin in percent under the libraries' 320 ps limit: on the layout
+# of 5305ab4 wire21765/A went from under 288 ps (10 %) before the new
+# global routes to 441.8 ps after them, so 15 %; nets across a block from
+# 200 ps, since a new route may take them off M6. Clock pins: the one pin
+# over 60 ps at TT there read 63.2 ps at TT and 73.0 ps at SS (1.155 to
+# one), and the new global route moves the leaves' wires, so 52 ps at SS
+# (45 ps at TT). On the new routes' estimate, which read 260.8 ps where
+# sign-off later read 330.5 ps on a like route across a slice (place13980/A,
+# 1.27 to one), 240 ps stands for about 305 ps; a driver is swapped only
+# where the estimate gives it 80 ps of hold slack or more, and the hold
+# repair there aims at 10 ps.
+TOP_POST_SHIFT_HOLD_MARGIN ?= 25
+TOP_POST_FUNC_HOLD_MARGIN ?= 15
+TOP_POST_SLEW_MARGIN ?= 15
+TOP_POST_CLOCK_SLEW ?= 52
+TOP_POST_BLOCK_SLEW ?= 200
+TOP_POST_ROUTE_SLEW ?= 240
+TOP_POST_ROUTE_HOLD ?= 80
+TOP_POST_ROUTE_HOLD_MARGIN ?= 10
 TOP_POST_ARGS = ECO_POST_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-	ECO_POST_HOLD_MARGIN=$(TOP_POST_HOLD_MARGIN) ECO_POST_SLEW_MARGIN=$(TOP_POST_SLEW_MARGIN) \
-	ECO_POST_SLEW_LIMIT=320 ECO_POST_REPEATER=BUFx12f_ASAP7_75t_R
-.PHONY: top-post
-top-post:
+	ECO_POST_SLEW_MARGIN=$(TOP_POST_SLEW_MARGIN) ECO_POST_CLOCK_SLEW=$(TOP_POST_CLOCK_SLEW) \
+	ECO_POST_BLOCK_SLEW=$(TOP_POST_BLOCK_SLEW) ECO_POST_ROUTE_SLEW=$(TOP_POST_ROUTE_SLEW) \
+	ECO_POST_ROUTE_HOLD=$(TOP_POST_ROUTE_HOLD) ECO_POST_ROUTE_HOLD_MARGIN=$(TOP_POST_ROUTE_HOLD_MARGIN) \
+	ECO_POST_SLEW_LIMIT=320 ECO_POST_GRT_ROUNDS=2 ECO_POST_REPEATER=BUFx12f_ASAP7_75t_R ECO_POST_REPEATER_STRONG=BUFx16f_ASAP7_75t_R
+.PHONY: top-post top-post-func top-post-shift top-post-route
+top-post: top-post-route
+
+top-post-func:
 	mkdir -p $(TOP_FINAL_RESULTS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_1_post_shift $(TOP_POST_ARGS) \
-	  ECO_POST_MODE=shift ECO_POST_IN=$(TOP_ECO_RESULTS)/6_final.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/8_1_shift.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_2_post_func $(TOP_POST_ARGS) \
-	  ECO_POST_MODE=func ECO_POST_IN=$(TOP_FINAL_RESULTS)/8_1_shift.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_1_post_func $(TOP_POST_ARGS) \
+	  ECO_POST_HOLD_MARGIN=$(TOP_POST_FUNC_HOLD_MARGIN) ECO_POST_MODE=func ECO_POST_IN=$(TOP_ECO_RESULTS)/6_final.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/8_1_func.odb
+
+top-post-shift: top-post-func
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_2_post_shift $(TOP_POST_ARGS) \
+	  ECO_POST_HOLD_MARGIN=$(TOP_POST_SHIFT_HOLD_MARGIN) ECO_POST_MODE=shift ECO_POST_IN=$(TOP_FINAL_RESULTS)/8_1_func.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/8_2_shift.odb
+
+# The route session alone, on the other two sessions' database:
+# make top-post-route TOP_POST_FROM=route
+top-post-route: $(if $(filter route,$(TOP_POST_FROM)),,top-post-shift)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=8_3_post_route $(TOP_POST_ARGS) \
+	  ECO_POST_MODE=route ECO_POST_IN=$(TOP_FINAL_RESULTS)/8_2_shift.odb ECO_POST_OUT=$(TOP_FINAL_RESULTS)/5_1_grt.odb
 	cp $(TOP_ECO_RESULTS)/5_1_grt.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
 
 # Timing of the route ECO's global routes, one corner and mode a session
