@@ -439,6 +439,7 @@ if {$mode eq "route"} {
     # 0.133 um short of it, and the route session at 2026-12-23 05:48 ran
     # net23334 156 um along M2 in that gap, under the first strips' edge
     set inside [expr {round(0.2 * $dbu)}]
+    set keep_pins [expr {3 * $dbu}]
     if {[$die yMax] - [$box yMax] < 10 * $dbu} {
       lappend strips [list [$box xMin] [expr {[$box yMax] - $inside}] [$box xMax] [$die yMax]]
     }
@@ -446,11 +447,51 @@ if {$mode eq "route"} {
       lappend strips [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] + $inside}]]
     }
     foreach strip $strips {
-      foreach layer {M2 M3 M4 M5} {
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+      lassign $strip x0 y0 x1 y1
+      # The top's own pins on the die's edge keep 3 um free on either
+      # side: the strips of commit bfac2f4 covered the scan pins by the
+      # slices' corners, and detailed routing stalled at 31 violations
+      # (shorts of scan_in and scan_out with the obstructions, and spacing
+      # between their access wires).
+      set spans [list [list $x0 $x1]]
+      foreach bterm [$block getBTerms] {
+        # signal pins only: the supplies' pins are the M9 straps
+        if {[$bterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[$box yMax] < $y0 - $keep_pins || [$box yMin] > $y1 + $keep_pins} {
+              continue
+            }
+            set cut0 [expr {[$box xMin] - $keep_pins}]
+            set cut1 [expr {[$box xMax] + $keep_pins}]
+            set next {}
+            foreach span $spans {
+              lassign $span a b
+              if {$cut1 <= $a || $cut0 >= $b} {
+                lappend next $span
+                continue
+              }
+              if {$cut0 > $a} {
+                lappend next [list $a $cut0]
+              }
+              if {$cut1 < $b} {
+                lappend next [list $cut1 $b]
+              }
+            }
+            set spans $next
+          }
+        }
       }
-      set region [lmap v $strip {expr {$v / double($dbu)}}]
-      utl::info FLW 982 "[$inst getName]: strip $region closed on M2 to M5"
+      foreach span $spans {
+        lassign $span a b
+        foreach layer {M2 M3 M4 M5} {
+          odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $a $y0 $b $y1
+        }
+        set region [lmap v [list $a $y0 $b $y1] {expr {$v / double($dbu)}}]
+        utl::info FLW 982 "[$inst getName]: strip $region closed on M2 to M5"
+      }
     }
   }
   pin_access
@@ -505,6 +546,18 @@ if {$mode eq "route"} {
     }
     return $best
   }
+  # Hold in func on the new routes' estimate, ahead of the slew rounds:
+  # with the func session first, the whole top routed again read -5.3 ps
+  # where the extracted wires had read +15.1 ps after that session's
+  # repair. After a round that had swapped drivers, this repair stopped
+  # with EST-0104 (inconsistent parasitics state); the rounds swap only
+  # drivers with 80 ps of hold slack or more, and repeaters add delay.
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_POST_ROUTE_HOLD_MARGIN) -verbose
+  legalize $block $before "$mode, hold"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/post_congestion_hold.rpt
+  estimate_parasitics -global_routing
+  post_report "On the global routes after the hold repair ($mode)"
   set route_slew $::env(ECO_POST_ROUTE_SLEW)
   set hold_floor $::env(ECO_POST_ROUTE_HOLD)
   # The legalizer is set up here, with every cell locked: without it
@@ -516,9 +569,9 @@ if {$mode eq "route"} {
     if {[dict size $over] == 0} {
       break
     }
-    global_route -start_incremental
     set placed {}
     set swapped 0
+    set actions {}
     dict for {net_name loads} $over {
       set net [$block findNet $net_name]
       set driver ""
@@ -560,7 +613,7 @@ if {$mode eq "route"} {
         set out [get_pins -of_objects [get_nets -of_objects [lindex $loads 0 1]] -filter "direction == output"]
         set hold [get_property $out slack_min]
         if {[string is double -strict $hold] && $hold > $hold_floor} {
-          incr swapped [strong_driver $driver_inst $::env(ECO_POST_REPEATER_STRONG) [format "%s, hold slack %.1f ps" $why $hold]]
+          lappend actions [list swap $driver_inst [format "%s, hold slack %.1f ps" $why $hold]]
           continue
         }
         utl::info FLW 976 [format "%s: hold slack %s ps at its driver, under %s: a repeater instead" $net_name $hold $hold_floor]
@@ -570,6 +623,22 @@ if {$mode eq "route"} {
         utl::info FLW 980 "$why: no point of its route off the blocks, left as it is"
         continue
       }
+      lappend actions [list repeater $pins $point $why]
+    }
+    # A round with nothing to change ends the rounds: after an empty round
+    # the hold repair below stopped with EST-0104.
+    if {[llength $actions] == 0} {
+      break
+    }
+    global_route -start_incremental
+    # The changes go in only once every net is judged, the repeaters
+    # first: a timing query between them stopped the session with EST-0104
+    # (inconsistent parasitics state) once a driver had been swapped.
+    foreach action $actions {
+      if {[lindex $action 0] eq "swap"} {
+        continue
+      }
+      lassign $action kind pins point why
       lassign $point x y
       set name [format "post_route_%d_%d" $round [dict size $placed]]
       insert_buffer -buffer_cell $::env(ECO_POST_REPEATER) -load_pins $pins \
@@ -580,6 +649,12 @@ if {$mode eq "route"} {
         }
       }
       utl::info FLW 979 [format "%s at %.1f %.1f on the route of %s" $name [expr {$x / $dbu}] [expr {$y / $dbu}] $why]
+    }
+    foreach action $actions {
+      if {[lindex $action 0] eq "swap"} {
+        lassign $action kind driver_inst why
+        incr swapped [strong_driver $driver_inst $::env(ECO_POST_REPEATER_STRONG) $why]
+      }
     }
     legalize $block $before "$mode, route round $round"
     dict for {name point} $placed {
@@ -596,18 +671,10 @@ if {$mode eq "route"} {
     post_report "On the global routes after route round $round ($mode)"
     report_check_types -max_slew -max_capacitance -violators -digits 1
   }
-
-  # Hold in func on the new routes' estimate: with the func session first,
-  # the whole top routed again read -5.3 ps where the extracted wires had
-  # read +15.1 ps after that session's repair.
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_POST_ROUTE_HOLD_MARGIN) -verbose
-  legalize $block $before "$mode, hold"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/post_congestion_hold.rpt
-  estimate_parasitics -global_routing
-  post_report "On the global routes after the hold repair ($mode)"
   report_checks -path_delay min -group_path_count 10 -format end -digits 1
   report_checks -path_delay max -group_path_count 5 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
 

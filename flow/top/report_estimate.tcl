@@ -28,7 +28,7 @@ set worst_pin ""
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} {
-    continue
+    utl::error FLW 973 "No slew for the clock pin [get_full_name $pin]: $slew"
   }
   if {$slew > 60.0} {
     incr over
