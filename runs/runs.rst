@@ -258,6 +258,28 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the eighth detailed-routing pass (24,167 after the first); sign-off's DRC: 30 M6.W.3 at the wide M6 wires
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, second form of the repair (strongest buffer across the slices, strips closed below M6 over the whole slice width), detailed routing
+     - bfac2f4 (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+     - ``hake_sf``
+     - detailed routing, stopped after its eighth pass (1 h 46 min)
+     - +37.2 (``func`` at SS, estimate of the new global routes)
+     - not run
+     - +12.2 (``func``, estimate)
+     - 0 (823,378 um global)
+     - 31 after pass 7 (23,695 after the first); 44 of the 45 markers of pass 5 at the south scan pins under the strips, stopped
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, second form with the strips clear of the edge pins, global route
+     - 95f9a5d (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+     - ``hake_sf``
+     - global route of the repaired top; detailed routing started, not recorded at this commit
+     - +39.6 (``func`` at SS, estimate)
+     - not run
+     - +12.3 (``func``, estimate)
+     - 0 (819,903 um global)
+     - not run
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
    * - slice rebuilt from clean, whole run
      - 1282e3f (slice files as at 939305d)
      - ``hake_slice``
