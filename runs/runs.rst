@@ -269,15 +269,15 @@ placement figures use placement parasitics and ideal clocks.
      - 31 after pass 7 (23,695 after the first); 44 of the 45 markers of pass 5 at the south scan pins under the strips, stopped
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
-   * - top, second form with the strips clear of the edge pins, global route
+   * - top, second form with the strips clear of the edge pins, detailed routing, finish and whole run
      - 95f9a5d (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
      - ``hake_sf``
-     - global route of the repaired top; detailed routing started, not recorded at this commit
-     - +39.6 (``func`` at SS, estimate)
-     - not run
-     - +12.3 (``func``, estimate)
-     - 0 (819,903 um global)
-     - not run
+     - GDS; whole sign-off run FAIL on the stale drc row alone (slack, clocks, electrical open)
+     - +39.6 (``func`` at SS, estimate); flat timing +13.6
+     - 0 (setup)
+     - +12.3 (``func``, estimate); -5.2 (``shift`` at FF, 1 endpoint, sign-off); flat -4.4 (``func`` at FF)
+     - 0 (819,903 um global; 716,363 um routed)
+     - 0 after the sixth detailed-routing pass (23,892 after the first); sign-off's DRC clean
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
    * - slice rebuilt from clean, whole run

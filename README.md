@@ -37,14 +37,21 @@ hold by 32.8 ps, slew on 7 pins and one routing marker. The first whole
 run of the top before any ECO (commit f7c7aa1) had missed hold by up to
 419.1 ps and slew on 55 pins. The slice's assertions are now armed after reset without
 changing its netlist (commit 1b3f2bc), which the top's gate-level runs
-needed. The flow at commit 95f9a5d carries a second form of the repair
-(no wide wires, the strongest buffer on the nets across the slices, the
-strips between the slices and the die's edge closed below M6; section The
-second form of the repair of the route record). It has been routed
-globally (1 pin over the slew limit on the estimate, setup +39.6 ps, hold
-+12.3 ps); its detailed routing and whole run are not recorded yet, so the
-top's figures here still come from the flow of 5305ab4, which `make` no
-longer rebuilds. Flat timing across both levels on the repaired layout
+needed.
+
+**Latest run (flow of commit 95f9a5d, second form of the repair; section
+The second form of the repair of the route record, console in
+[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)):** detailed routing
+ended with no violation (1 h 25 min, 716,363 um), and the whole run is
+`SIGNOFF FAIL hake_sf` only because the `drc` pending row had nothing
+left to excuse (the row is now removed); open are slack, clocks and
+electrical. DRC, routing, LVS, IR, power and the clock pin slew pass; one
+pin is over the slew limit (337.5 ps, was 10 pins and 441.8 ps); `shift`
+hold misses by 5.2 ps on one endpoint; the port skew of the clk port
+registers is 66.8 ps against 58.8 ps (it passed at 5305ab4). Flat timing
+misses hold by 4.4 ps at FF on one endpoint in `func` and `bist`, setup
++13.6 ps. The rows below that name 5305ab4 are the run before this one.
+Flat timing across both levels on the repaired layout
 (`runs/hake_sf_flat_timing.txt`) closes in every mode at both corners
 (setup +15.2 ps, hold +5.6 ps). RTL
 freeze is declared at commit 4a9f8b7 (see Status). Every miss stands in
@@ -136,13 +143,11 @@ one RTL change since then arms the slices' assertions after reset (commit
 kept from synthesis, and the slice's synthesized database is byte for byte
 the same.
 
-Open: the top's sign-off misses on the layout repaired at commit 5305ab4
-(hold in `shift` by 1.3 ps on one endpoint, slew on 10 pins, 30 M6.W.3
-markers at the repair's wide M6 wires, one clock pin at 63.2 ps at TT);
-the second form of the repair (commit 95f9a5d), whose detailed routing,
-finish and whole run are not recorded yet (its first try, commit bfac2f4,
-stalled in detailed routing at 31 violations at the south scan pins and
-was stopped); two mutant survivors of the top
+Open: the top's sign-off misses on the layout of the second form of the
+repair (commit 95f9a5d): hold in `shift` by 5.2 ps on one endpoint, slew
+on one pin (337.5 ps), the clk port registers' skew (66.8 ps), and flat
+timing's hold by 4.4 ps at FF; the whole run was not repeated after the
+`drc` row was removed; two mutant survivors of the top
 (`hake_core_regs.sv` lines 237 and 245), for which no test at the ports
 was found (the one property that catches them lies inside the design,
 where the mutant check does not look; route record); `make signoff` run
