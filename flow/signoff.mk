@@ -2,7 +2,7 @@
 # Every step runs to its end, and the target fails if any of them failed.
 
 SIGNOFF_STEPS = slice-final slice-views slice-clock-report signoff-slice \
-  top-place top-cts top-route top-final top-clock-report top-route-image signoff-top \
+  top-place top-cts top-route top-final top-fix top-clock-report top-route-image signoff-top \
   check-all flat-timing
 
 .PHONY: signoff signoff-slice signoff-top

@@ -63,6 +63,45 @@ top-final:
 	  UNBLOCK_DB=$(TOP_FINAL_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) FLOW_VARIANT=post do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Last repair on the finished layout of flow variant post (eco_fix.tcl):
+# two clock delay buffers on the east side's branch taken out (clk port
+# skew), the strongest buffer at drivers of pins over 288 ps at SS, hold in
+# func and in shift with a 10 ps margin on that layout's own extraction,
+# then an incremental global route of the changed nets. Its 5_1_grt, with
+# every wire destroyed and the guides kept, starts the flow variant fix,
+# whose 6_final is the top's final layout.
+TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/fix
+TOP_FIX_HOLD_MARGIN ?= 10
+TOP_FIX_SLEW ?= 288
+TOP_FIX_CLOCK_REMOVE ?= delaybuf_19_clk delaybuf_3_clk
+TOP_FIX_ARGS = ECO_FIX_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef ECO_FIX_TOUCHED=$(TOP_FIX_RESULTS)/func_nets.txt \
+	ECO_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_FIX_SLEW=$(TOP_FIX_SLEW) \
+	'ECO_FIX_CLOCK_REMOVE=$(TOP_FIX_CLOCK_REMOVE)' ECO_FIX_STRONG=BUFx16f_ASAP7_75t_R
+.PHONY: top-fix top-fix-eco top-fix-func top-fix-shift top-fix-route top-fix-final
+top-fix: top-fix-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-fix-route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-fix-final
+
+top-fix-eco: top-fix-shift
+
+top-fix-func:
+	mkdir -p $(TOP_FIX_RESULTS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=9_1_fix_func $(TOP_FIX_ARGS) \
+	  ECO_FIX_MODE=func ECO_FIX_IN=$(TOP_FINAL_RESULTS)/6_final.odb ECO_FIX_OUT=$(TOP_FIX_RESULTS)/9_1_func.odb
+
+# The shift session alone, on the func session's database:
+# make top-fix-shift TOP_FIX_FROM=shift
+top-fix-shift: $(if $(filter shift,$(TOP_FIX_FROM)),,top-fix-func)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=9_2_fix_shift $(TOP_FIX_ARGS) \
+	  ECO_FIX_MODE=shift ECO_FIX_IN=$(TOP_FIX_RESULTS)/9_1_func.odb ECO_FIX_OUT=$(TOP_FIX_RESULTS)/5_1_grt.odb
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_FIX_RESULTS)/5_1_grt.sdc
+
+top-fix-route:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-do-5_2_route FLOW_VARIANT=fix TOP_CORES=$(TOP_DRT_CORES)
+
+top-fix-final:
+	$(TOP_ORFS) FLOW_VARIANT=fix do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # ECO on the flow's global routes: the APB tree's delay and hold in shift
 # (eco_shift.tcl), clock leaf splits and lifts, slew and hold repair and a
 # new global route (eco_route.tcl), slew repair on those routes
@@ -147,7 +186,7 @@ top-eco-estimate:
 
 # Clock arrivals of the top after the tree and on the final layout, one corner a session
 # (entries are flow variant:stage)
-TOP_CLOCK_STAGES ?= base:4_cts post:6_final
+TOP_CLOCK_STAGES ?= base:4_cts fix:6_final
 .PHONY: top-clock-report
 top-clock-report:
 	for entry in $(TOP_CLOCK_STAGES); do variant=$${entry%%:*}; stage=$${entry#*:}; \
@@ -160,4 +199,4 @@ top-clock-report:
 .PHONY: top-route-image
 top-route-image:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_image.tcl RUN_LOG_NAME_STEM=route_image \
-	  IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/img/hake_sf_route.png
+	  IMAGE_DB=$(TOP_FIX_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/runs/img/hake_sf_route.png
