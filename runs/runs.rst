@@ -280,6 +280,17 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the sixth detailed-routing pass (23,892 after the first); sign-off's DRC clean
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, last repair on the routed database (two clock delay buffers out, six drivers, four hold buffers), detailed routing, finish and whole run
+     - be3f760 (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+     - ``hake_sf``
+     - GDS; whole sign-off run FAIL on one clock pin at 60.9 ps (clocks), electrical open (one pin at 320.7 ps); 27 passed, slack and port skew among them
+     - +17.3 (``func`` at SS, sign-off); flat timing +17.3
+     - 0 (setup)
+     - +9.9 (FF, every mode, sign-off); flat +9.9
+     - 0 (716,340 um routed)
+     - 0 after the sixth detailed-routing pass (24,061 after the first); sign-off's DRC clean
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
    * - slice rebuilt from clean, whole run
      - 1282e3f (slice files as at 939305d)
      - ``hake_slice``

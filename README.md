@@ -19,43 +19,30 @@ commit 1466880 on a slice remade from the committed files on a new machine,
 at commit 939305d with its assertions armed and the new way RAM model,
 and on 2026-12-22 on a slice rebuilt from an empty build folder with the
 same figures).
-The top is built with its ECO on the base variant's global routes, detail-routed
-(flow variant `eco`), then repaired on that routed database's own
-extraction and detail-routed again (`make top-route top-final`, flow
-variant `post`). Its whole run at commit 5305ab4 (see
-[runs/hake_sf_route.rst](runs/hake_sf_route.rst), section The repair on
-the routed database, and [runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt))
-is `SIGNOFF OPEN hake_sf` with slack, electrical, drc and clocks open.
-Setup is met in every mode (+15.2 ps at SS), hold in `func` and `bist`
-(+5.6 ps at FF), and routing, LVS, IR drop (2.46 % VDD), power
-(349.3 mW), port skew, gate-level runs, crossings, equivalence, coverage
-and mutants pass. Hold misses in `shift` by 1.3 ps on one endpoint, 10
-pins are over the slew limit (worst 441.8 ps), the repair's wide M6 wires
-break the deck's M6.W.3 rule (30 markers), and one register clock pin is
-at 63.2 ps at TT. The layout before this repair (commit a01fd15) had missed
-hold by 32.8 ps, slew on 7 pins and one routing marker. The first whole
-run of the top before any ECO (commit f7c7aa1) had missed hold by up to
-419.1 ps and slew on 55 pins. The slice's assertions are now armed after reset without
-changing its netlist (commit 1b3f2bc), which the top's gate-level runs
-needed.
-
-**Latest run (flow of commit 95f9a5d, second form of the repair; section
-The second form of the repair of the route record, console in
-[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)):** detailed routing
-ended with no violation (1 h 25 min, 716,363 um), and the whole run is
-`SIGNOFF FAIL hake_sf` only because the `drc` pending row had nothing
-left to excuse (the row is now removed); open are slack, clocks and
-electrical. DRC, routing, LVS, IR, power and the clock pin slew pass; one
-pin is over the slew limit (337.5 ps, was 10 pins and 441.8 ps); `shift`
-hold misses by 5.2 ps on one endpoint; the port skew of the clk port
-registers is 66.8 ps against 58.8 ps (it passed at 5305ab4). Flat timing
-misses hold by 4.4 ps at FF on one endpoint in `func` and `bist`, setup
-+13.6 ps. The rows below that name 5305ab4 are the run before this one.
-Flat timing across both levels on the repaired layout
-(`runs/hake_sf_flat_timing.txt`) closes in every mode at both corners
-(setup +15.2 ps, hold +5.6 ps). RTL
-freeze is declared at commit 4a9f8b7 (see Status). Every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+The top is built with its ECO on the base variant's global routes,
+detail-routed (flow variant `eco`), repaired on that routed database's own
+extraction and routed again (flow variant `post`), then repaired once more
+on the finished layout and routed again (`make top-fix`, flow variant
+`fix`, whose GDS is the top's). Its whole run on that layout (commit
+be3f760; section The last repair on the routed database of
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst), console in
+[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)) is `SIGNOFF FAIL
+hake_sf` with 27 checks passed. Setup (+17.3 ps at SS) and hold (+9.9 ps
+at FF) are met in every mode, and the clk port skew (47.4 ps at FF
+against 58.8 ps), DRC, LVS, routing, IR drop (2.46 % VDD), power
+(349.3 mW), gate-level runs, crossings, equivalence, coverage and mutants
+pass. Two pins moved over their limits with the last detailed routing:
+one register clock pin at 60.9 ps at TT (no pending row, hence FAIL) and
+the clock port's net at `delaybuf_17_clk/A`, 320.7 ps at SS against
+320 ps. Flat timing across both levels on that layout
+([runs/hake_sf_flat_timing.txt](runs/hake_sf_flat_timing.txt)) closes in
+every mode at both corners (setup +17.3 ps, hold +9.9 ps). Earlier layouts
+and their misses are recorded in the route record: before the last repair
+(commit 95f9a5d) the port skew was 66.8 ps, `shift` hold -5.2 ps and
+flat hold -4.4 ps; the first whole run of the top before any ECO
+(commit f7c7aa1) had missed hold by up to 419.1 ps and slew on 55 pins.
+RTL freeze is declared at commit 4a9f8b7 (see Status). Every miss stands
+in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -64,11 +51,12 @@ Figures name the run that made them; the runs are listed in
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
 Bench, coverage and mutant figures come from the top's first whole run of
 2026-12-22 (working tree of commit f7c7aa1) unless the row says otherwise;
-"top whole run of 5305ab4" is the whole run on the top repaired on its
-routed database at commit 5305ab4 (recorded in
+"top whole run of be3f760" is the whole run on the top's last repair on
+its routed database, flow variant `fix` at commit be3f760 (recorded in
 [runs/signoff.csv](runs/signoff.csv), console output in
-[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), "top whole run of
-a01fd15" the one before that repair (its figures are in
+[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)); the figures of
+earlier layouts (5305ab4, 95f9a5d, and a01fd15 before the repairs) are in
+the route record, "top whole run of a01fd15" being the one before the repairs (its figures are in
 [runs/hake_sf_route.rst](runs/hake_sf_route.rst)), and "top whole
 run on the ECO" the earlier one on the route ECO's layout (working tree of
 commit 6f91b99, console output in
@@ -102,17 +90,17 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing and GDS | clean | no marker after the repair's routing (1 h 34 min on 14 threads, 718,869 um of wire); sign-off's routing check and lvs pass, its DRC counts 30 M6.W.3 at the repair's wide M6 wires (a01fd15: one M2 spacing marker, DRC clean) | top whole run of 5305ab4 |
-| Top setup, SS, routed, 3 modes | slack at least 0 | +15.2 ps (`func`, `bist`); +10.0 ps at a01fd15 | top whole run of 5305ab4 |
-| Top hold, every corner, routed | slack at least 0 | +5.6 ps at FF in `func` and `bist`; `shift` -1.3 ps at FF on one endpoint (`scan_in[18]` to `u_slice_1/scan_in[2]`), +15.0 ps at TT; at a01fd15 -13.0 ps (`func`) and -32.8 ps (`shift`) | top whole run of 5305ab4 |
-| Top slew, routed | at most 320 ps | 441.8 ps at SS on `wire21765/A`, 10 pins over (a01fd15: 7, the route ECO of 1282e3f: 6, before it 55) | top whole run of 5305ab4 |
-| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | port skew passes (52.8 ps); one register clock pin at 63.2 ps at TT (both passed at a01fd15) | top whole run of 5305ab4 |
-| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD | top whole run of 5305ab4 |
-| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 90.8 ps (`u_slice_1/cpl_holders[2]`) | `make check-macro-slack` on the layout of 5305ab4 |
-| Top clock tree, routed | skew and insertion measured | core tree 696.5 ps insertion, 135.2 ps skew over the flops at SS; worst clock pin slew 63.2 ps at TT (a01fd15: 697.3, 141.5 and 57.9 ps) | `make top-clock-report TOP_CLOCK_STAGES=post:6_final` on the layout of 5305ab4 |
-| Flat timing across both levels | closes in all three modes | closes: setup +15.2 ps (`func`, `bist`, SS); hold +5.6 ps (`func`, `bist`, FF), +18.3 ps (`shift`, FF); at a01fd15 hold missed by 6.4 and 13.9 ps | `make flat-timing` on the layout of 5305ab4, `runs/hake_sf_flat_timing.txt` |
+| Top detailed routing and GDS | clean | no marker after the last repair's routing (1 h 20 min on 14 threads, 716,340 um of wire); sign-off's DRC, routing and lvs pass (5305ab4: 30 M6.W.3 at wide M6 wires) | top whole run of be3f760 |
+| Top setup, SS, routed, 3 modes | slack at least 0 | +17.3 ps (`func`, `bist`); +13.6 ps at 95f9a5d | top whole run of be3f760 |
+| Top hold, every corner, routed | slack at least 0 | +9.9 ps at FF in every mode; at 95f9a5d `shift` -5.2 ps on one endpoint, at a01fd15 -13.0 ps (`func`) and -32.8 ps (`shift`) | top whole run of be3f760 |
+| Top slew, routed | at most 320 ps | 320.7 ps at SS on `delaybuf_17_clk/A`, the clock port's net, 1 pin over (95f9a5d: `place12007/Y` 337.5 ps; 5305ab4: 10 pins, 441.8 ps; before the ECOs 55 pins) | top whole run of be3f760 |
+| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | port skew passes (42.8 ps at TT, 47.4 ps at FF; 66.8 and 67.5 ps at 95f9a5d); one register clock pin at 60.9 ps at TT | top whole run of be3f760 |
+| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD, 1.89 % VSS | top whole run of be3f760 |
+| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 77.7 ps (`u_slice_1/scan_in[0]`) | `make check-macro-slack` on the layout of be3f760 |
+| Top clock tree, routed | skew and insertion measured | core tree 691.3 ps insertion, 139.4 ps skew over the flops at SS; worst register clock pin 60.9 ps at TT (95f9a5d: 695.9, 164.5 and 59.6 ps) | `make top-clock-report TOP_CLOCK_STAGES=fix:6_final` on the layout of be3f760 |
+| Flat timing across both levels | closes in all three modes | closes: setup +17.3 ps (`func`, `bist`, SS); hold +9.9 ps (`func`, `bist`, FF), +18.3 ps (`shift`, FF); at 95f9a5d hold missed by 4.4 ps | `make flat-timing` on the layout of be3f760, `runs/hake_sf_flat_timing.txt` |
 | Top ECO, global routes, one corner a session | setup and hold at least 0, slew at most 320 ps, clock slew at most 60 ps at TT, no overflow | setup -4.8 ps (`func`, SS), hold +20.1 ps (`func`, FF), +58.0 and +13.7 ps (`shift`, SS and FF); 4 pins over the slew limit at SS; worst clock pin slew 48.2 ps at TT; estimated wires | `make top-eco`, then `make top-eco-estimate` (`runs/hake_sf_eco_estimate.txt`), commit a01fd15 |
-| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9 and equivalence passed; gate-level runs 24 of 24 failed at the RTL of that run and pass 24 of 24 with the slices' assertions armed (commit 1b3f2bc, `--only gatesim`); lines 100 %, branches 99.7 %; mutants 28 of 30 and 19 of 20, and 29 of 30 with the way RAM model of commit 939305d (`--only mutants`) | top whole run; `--only` runs named |
+| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9, equivalence and gate-level runs 24 of 24 pass; lines 100 %, branches 99.35 % (99.7 % in the first whole run); mutants 29 of 30 and 19 of 20, the two survivors in `hake_core_regs.sv` lines 237 and 245 | top whole run of be3f760; `--only` runs named in the route record |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
 [runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
@@ -143,17 +131,16 @@ one RTL change since then arms the slices' assertions after reset (commit
 kept from synthesis, and the slice's synthesized database is byte for byte
 the same.
 
-Open: the top's sign-off misses on the layout of the second form of the
-repair (commit 95f9a5d): hold in `shift` by 5.2 ps on one endpoint, slew
-on one pin (337.5 ps), the clk port registers' skew (66.8 ps), and flat
-timing's hold by 4.4 ps at FF; the whole run was not repeated after the
-`drc` row was removed; two mutant survivors of the top
-(`hake_core_regs.sv` lines 237 and 245), for which no test at the ports
-was found (the one property that catches them lies inside the design,
-where the mutant check does not look; route record); `make signoff` run
-as one command; and the register files' power in the drop analysis (the
-limits add their estimate to the Liberty power where the requirements
-give it as the whole). Each miss is a row of [signoff/pending](signoff/pending).
+Open: the top's sign-off misses on the layout of its last repair (flow
+variant `fix`, commit be3f760): one register clock pin at 60.9 ps at TT
+and the clock port's net at 320.7 ps at SS, both moved over their limits
+by the last detailed routing; two mutant survivors of the top
+(`hake_core_regs.sv` lines 237 and 245), for which three searches found no
+test at the ports (the one property that catches them lies inside the
+design, where the mutant check does not look; route record); `make
+signoff` run as one command; and the register files' power in the drop
+analysis (the limits add their estimate to the Liberty power where the
+requirements give it as the whole). Each miss is a row of [signoff/pending](signoff/pending).
 
 ## Using it
 
@@ -171,8 +158,9 @@ Other targets: `make model` (the Murphi models, which need the Debian package
 `rumur`), `make -f flow/slice.mk slice-final slice-views` (the slice to GDS,
 LEF and Liberty), `make top-place`, `make top-cts`, `make top-route` (global
 routes, the ECO on them, detailed routing, the repair on the routed
-database and detailed routing again) and `make top-final` (the top
-through placement, or to GDS), `make flat-timing` (both levels flat, every mode at SS
+database and detailed routing again), `make top-final` (that layout to
+GDS) and `make top-fix` (the last repair on that layout, detailed routing
+and the top's final GDS), `make flat-timing` (both levels flat, every mode at SS
 and FF), `make top-power-sources` (the bump feed points for sign-off's IR
 check), `make signoff` (both levels from a clean checkout to GDS, both
 sign-off runs and the project's own checks, each step run to its end; not yet run end to end), and
@@ -187,7 +175,8 @@ views, the top 26 min from its netlist to its global routes, 11 min for
 the ECO, 1 h 40 min of detailed routing on 14 threads, 4.5 min for the
 finish step with the post-route swaps, and 18 min for its whole sign-off
 run; on 2026-12-23 the repair on the routed database took about 15 min
-and its detailed routing 1 h 34 min (the same steps had taken 2 h 37 min, about 1 h 10 min, 3 h 31 min
+and its detailed routing 1 h 34 min, and the last repair (`make top-fix`)
+took 8 min, its detailed routing 1 h 20 min and its finish 4.5 min (the same steps had taken 2 h 37 min, about 1 h 10 min, 3 h 31 min
 plus 4 h 03 min for the route ECO's second routing, 9 min and 47 min on
 the machine of commit 1466880).
 
