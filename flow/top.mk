@@ -73,10 +73,13 @@ top-final:
 TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/fix
 TOP_FIX_HOLD_MARGIN ?= 10
 TOP_FIX_SLEW ?= 288
+TOP_FIX_CLOCK_PIN_SLEW ?= 60
 TOP_FIX_CLOCK_REMOVE ?= delaybuf_19_clk delaybuf_3_clk
 TOP_FIX_ARGS = ECO_FIX_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef ECO_FIX_TOUCHED=$(TOP_FIX_RESULTS)/func_nets.txt \
 	ECO_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_FIX_SLEW=$(TOP_FIX_SLEW) \
-	'ECO_FIX_CLOCK_REMOVE=$(TOP_FIX_CLOCK_REMOVE)' ECO_FIX_STRONG=BUFx16f_ASAP7_75t_R
+	'ECO_FIX_CLOCK_REMOVE=$(TOP_FIX_CLOCK_REMOVE)' ECO_FIX_STRONG=BUFx16f_ASAP7_75t_R \
+	ECO_FIX_CLOCK_PIN_SLEW=$(TOP_FIX_CLOCK_PIN_SLEW) ECO_FIX_CLOCK_BUFFER=BUFx12_ASAP7_75t_R \
+	ECO_FIX_CLOCK_SMALL=BUFx4_ASAP7_75t_R
 .PHONY: top-fix top-fix-eco top-fix-func top-fix-shift top-fix-route top-fix-final
 top-fix: top-fix-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-fix-route

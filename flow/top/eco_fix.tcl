@@ -39,7 +39,9 @@
 #
 # Settings (environment): ECO_FIX_MODE, ECO_FIX_IN, ECO_FIX_SPEF,
 # ECO_FIX_OUT, ECO_FIX_TOUCHED (file of changed nets), ECO_FIX_HOLD_MARGIN
-# (ps), ECO_FIX_SLEW (ps at SS), ECO_FIX_CLOCK_REMOVE (instance names),
+# (ps), ECO_FIX_SLEW (ps at SS), ECO_FIX_CLOCK_PIN_SLEW (ps at SS),
+# ECO_FIX_CLOCK_REMOVE (instance names), ECO_FIX_CLOCK_BUFFER (the tree's
+# buffer), ECO_FIX_CLOCK_SMALL (the buffer with the smallest input),
 # ECO_FIX_STRONG (the strongest buffer).
 
 set mode $::env(ECO_FIX_MODE)
@@ -112,12 +114,28 @@ if {$mode eq "shift"} {
     if {$net eq "NULL"} {
       utl::error FLW 853 "Net $name of the func session is not in the database."
     }
-    set term [lindex [$net getITerms] 0]
-    if {$term eq ""} {
+    set terms [$net getITerms]
+    if {[llength $terms] == 0} {
       utl::error FLW 854 "Net $name has no instance pin."
     }
-    $term disconnect
-    $term connect $net
+    if {[llength [$net getGuides]] == 0} {
+      # A net that the func session made has no guides, and the
+      # incremental global route leaves it out unless it is made anew here.
+      set type [$net getSigType]
+      foreach term $terms {
+        $term disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      $net setSigType $type
+      foreach term $terms {
+        $term connect $net
+      }
+    } else {
+      set term [lindex $terms 0]
+      $term disconnect
+      $term connect $net
+    }
     dict set touched $name 1
   }
 }
@@ -177,6 +195,66 @@ if {$mode eq "func"} {
     dict set touched [$in_net getName] 1
   }
   fix_report "After the clock buffers"
+
+  # Clock nets. A register clock pin over ECO_FIX_CLOCK_PIN_SLEW at SS gets
+  # a tree buffer of its own beside it; every such pin was already behind a
+  # BUFx16f leaf driver at the end of a long wire. A buffer on a clock net
+  # whose input is over ECO_FIX_SLEW (delaybuf_17_clk, at the end of the
+  # clock port's 210 um net) becomes ECO_FIX_CLOCK_SMALL, whose input pin
+  # is 0.51 fF against the BUFx12's 1.12 fF. A repeater halfway along that
+  # net was tried first: with its new nets not yet extracted, the east
+  # side's registers read about 50 ps earlier, setup at SS fell to -37.7 ps
+  # and hold repair put in 75 buffers, none of which could be judged before
+  # another extraction.
+  set clock_pins {}
+  set clock_inputs {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"
+        || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 866 "No slew for [get_full_name $pin]: $slew"
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      if {$slew > $::env(ECO_FIX_CLOCK_PIN_SLEW)} {
+        lappend clock_pins [list $pin $iterm $slew]
+      }
+    } elseif {[string match BUF* $master] && $slew > $::env(ECO_FIX_SLEW)} {
+      lappend clock_inputs [list $pin $iterm $slew]
+    }
+  }
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach entry $clock_pins {
+    lassign $entry pin iterm slew
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name fix_clock_$count
+    insert_buffer -buffer_cell $::env(ECO_FIX_CLOCK_BUFFER) -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    dict set touched [$net getName] 1
+    utl::info FLW 867 [format "%s for %s (%.1f ps at SS) on %s" $name [get_full_name $pin] $slew [$net getName]]
+    incr count
+  }
+  set small [[ord::get_db] findMaster $::env(ECO_FIX_CLOCK_SMALL)]
+  if {$small eq "NULL"} {
+    utl::error FLW 869 "No master $::env(ECO_FIX_CLOCK_SMALL)."
+  }
+  foreach entry $clock_inputs {
+    lassign $entry pin iterm slew
+    set inst [$iterm getInst]
+    set old [[$inst getMaster] getName]
+    $inst swapMaster $small
+    utl::info FLW 868 [format "%s %s to %s: input %.1f ps at SS on %s" [$inst getName] $old \
+      $::env(ECO_FIX_CLOCK_SMALL) $slew [[$iterm getNet] getName]]
+  }
+  fix_report "After the clock pins"
 
   # Slew: every pin of a standard cell on a signal net (the slices' and
   # macros' pins carry no limit in their views) whose slew at SS is over
