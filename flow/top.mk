@@ -65,7 +65,9 @@ top-final:
 
 # Last repair on the finished layout of flow variant post (eco_fix.tcl):
 # two clock delay buffers on the east side's branch taken out (clk port
-# skew), the strongest buffer at drivers of pins over 288 ps at SS, hold in
+# skew), a buffer of its own at register clock pins over 60 ps at SS, a
+# smaller input at clock buffers over 288 ps, the strongest buffer at
+# drivers of pins over 288 ps at SS, hold in
 # func and in shift with a 10 ps margin on that layout's own extraction,
 # then an incremental global route of the changed nets. Its 5_1_grt, with
 # every wire destroyed and the guides kept, starts the flow variant fix,

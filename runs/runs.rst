@@ -291,6 +291,17 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the sixth detailed-routing pass (24,061 after the first); sign-off's DRC clean
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - top, last repair's second round (clock pins and the clock port's buffer as well), detailed routing, finish and whole run
+     - 85252fb (RTL of 4a9f8b7, slices' checks of 1b3f2bc)
+     - ``hake_sf``
+     - GDS; whole sign-off run PASS (29 passed)
+     - +19.5 (``func`` at SS, sign-off); flat timing +19.4
+     - 0 (setup)
+     - +9.8 (FF, every mode, sign-off); flat +9.8
+     - 0 (716,263 um routed)
+     - 0 after the eighth detailed-routing pass (23,963 after the first); sign-off's DRC clean
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top routing and power grid <hake_sf_route.rst>`_
    * - slice rebuilt from clean, whole run
      - 1282e3f (slice files as at 939305d)
      - ``hake_slice``

@@ -12,37 +12,37 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_slice_route.png" width="320" alt="Routed slice partition">
 
-The design is **not signed off** as a whole. The slice partition passes its
-whole sign-off run (`SIGNOFF PASS hake_slice`, at commit 20c438b on the
-slice built by the flow files of commit ade7dd1, at commit c38f654, at
-commit 1466880 on a slice remade from the committed files on a new machine,
-at commit 939305d with its assertions armed and the new way RAM model,
-and on 2026-12-22 on a slice rebuilt from an empty build folder with the
-same figures).
+Both levels pass their whole sign-off runs. The slice partition passes
+(`SIGNOFF PASS hake_slice`, at commit 20c438b on the slice built by the
+flow files of commit ade7dd1, at commit c38f654, at commit 1466880 on a
+slice remade from the committed files on a new machine, at commit 939305d
+with its assertions armed and the new way RAM model, and on 2026-12-22 on
+a slice rebuilt from an empty build folder with the same figures).
 The top is built with its ECO on the base variant's global routes,
 detail-routed (flow variant `eco`), repaired on that routed database's own
 extraction and routed again (flow variant `post`), then repaired once more
 on the finished layout and routed again (`make top-fix`, flow variant
 `fix`, whose GDS is the top's). Its whole run on that layout (commit
-be3f760; section The last repair on the routed database of
+85252fb; section The last repair on the routed database of
 [runs/hake_sf_route.rst](runs/hake_sf_route.rst), console in
-[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)) is `SIGNOFF FAIL
-hake_sf` with 27 checks passed. Setup (+17.3 ps at SS) and hold (+9.9 ps
-at FF) are met in every mode, and the clk port skew (47.4 ps at FF
-against 58.8 ps), DRC, LVS, routing, IR drop (2.46 % VDD), power
+[runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)) is `SIGNOFF PASS
+hake_sf` with 29 checks passed. Setup (+19.5 ps at SS) and hold (+9.8 ps
+at FF) are met in every mode, the clk port skew is 48.3 ps at FF against
+58.8 ps, the worst register clock pin 49.9 ps at TT, the worst slew
+308.0 ps at SS, and DRC, LVS, routing, IR drop (2.46 % VDD), power
 (349.3 mW), gate-level runs, crossings, equivalence, coverage and mutants
-pass. Two pins moved over their limits with the last detailed routing:
-one register clock pin at 60.9 ps at TT (no pending row, hence FAIL) and
-the clock port's net at `delaybuf_17_clk/A`, 320.7 ps at SS against
-320 ps. Flat timing across both levels on that layout
-([runs/hake_sf_flat_timing.txt](runs/hake_sf_flat_timing.txt)) closes in
-every mode at both corners (setup +17.3 ps, hold +9.9 ps). Earlier layouts
-and their misses are recorded in the route record: before the last repair
-(commit 95f9a5d) the port skew was 66.8 ps, `shift` hold -5.2 ps and
-flat hold -4.4 ps; the first whole run of the top before any ECO
-(commit f7c7aa1) had missed hold by up to 419.1 ps and slew on 55 pins.
-RTL freeze is declared at commit 4a9f8b7 (see Status). Every miss stands
-in [signoff/pending](signoff/pending) with its figure.
+pass. The margins are thin, and each full detailed routing of the top has
+moved such figures by up to 10 ps. Flat timing across both levels on that
+layout ([runs/hake_sf_flat_timing.txt](runs/hake_sf_flat_timing.txt))
+closes in every mode at both corners (setup +19.4 ps, hold +9.8 ps).
+Earlier layouts and their misses are recorded in the route record: the
+first round of the last repair (commit be3f760) failed on one clock pin
+at 60.9 ps and one slew pin at 320.7 ps; before it (commit 95f9a5d) the
+port skew was 66.8 ps, `shift` hold -5.2 ps and flat hold -4.4 ps; the
+first whole run of the top before any ECO (commit f7c7aa1) had missed
+hold by up to 419.1 ps and slew on 55 pins. RTL freeze is declared at
+commit 4a9f8b7 (see Status). The items still open stand in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -51,11 +51,11 @@ Figures name the run that made them; the runs are listed in
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
 Bench, coverage and mutant figures come from the top's first whole run of
 2026-12-22 (working tree of commit f7c7aa1) unless the row says otherwise;
-"top whole run of be3f760" is the whole run on the top's last repair on
-its routed database, flow variant `fix` at commit be3f760 (recorded in
+"top whole run of 85252fb" is the whole run on the top's last repair on
+its routed database, flow variant `fix` at commit 85252fb (recorded in
 [runs/signoff.csv](runs/signoff.csv), console output in
 [runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)); the figures of
-earlier layouts (5305ab4, 95f9a5d, and a01fd15 before the repairs) are in
+earlier layouts (5305ab4, 95f9a5d, be3f760, and a01fd15 before the repairs) are in
 the route record, "top whole run of a01fd15" being the one before the repairs (its figures are in
 [runs/hake_sf_route.rst](runs/hake_sf_route.rst)), and "top whole
 run on the ECO" the earlier one on the route ECO's layout (working tree of
@@ -90,17 +90,17 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | Channels between slices | at most 12 um | 11.99 um | `make check-channels` |
 | Top global routing, new grid and padded placement | no overflow, timing met | no overflow, 924,525 um of wire; setup -91.0 ps at SS on one endpoint (`u_slice_3/bist_fail[8]` to `u_core_regs.hold_status[4]`), hold +18.0 ps at FF | top global route, build of commit 4a9f8b7's netlist with the flow of commit ff23357 |
 | Top static IR drop | at most 2.5 % per rail (top share of 3 %) | 6.97 % VDD, 6.57 % VSS on the freeze build's grid; 2.41 % and 1.84 % with the present grid; both on stand-in signal wiring of the global routes, not on a routed top | `signoff run --only power,ir` on a copy of the freeze build's global routes |
-| Top detailed routing and GDS | clean | no marker after the last repair's routing (1 h 20 min on 14 threads, 716,340 um of wire); sign-off's DRC, routing and lvs pass (5305ab4: 30 M6.W.3 at wide M6 wires) | top whole run of be3f760 |
-| Top setup, SS, routed, 3 modes | slack at least 0 | +17.3 ps (`func`, `bist`); +13.6 ps at 95f9a5d | top whole run of be3f760 |
-| Top hold, every corner, routed | slack at least 0 | +9.9 ps at FF in every mode; at 95f9a5d `shift` -5.2 ps on one endpoint, at a01fd15 -13.0 ps (`func`) and -32.8 ps (`shift`) | top whole run of be3f760 |
-| Top slew, routed | at most 320 ps | 320.7 ps at SS on `delaybuf_17_clk/A`, the clock port's net, 1 pin over (95f9a5d: `place12007/Y` 337.5 ps; 5305ab4: 10 pins, 441.8 ps; before the ECOs 55 pins) | top whole run of be3f760 |
-| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | port skew passes (42.8 ps at TT, 47.4 ps at FF; 66.8 and 67.5 ps at 95f9a5d); one register clock pin at 60.9 ps at TT | top whole run of be3f760 |
-| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD, 1.89 % VSS | top whole run of be3f760 |
-| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 77.7 ps (`u_slice_1/scan_in[0]`) | `make check-macro-slack` on the layout of be3f760 |
-| Top clock tree, routed | skew and insertion measured | core tree 691.3 ps insertion, 139.4 ps skew over the flops at SS; worst register clock pin 60.9 ps at TT (95f9a5d: 695.9, 164.5 and 59.6 ps) | `make top-clock-report TOP_CLOCK_STAGES=fix:6_final` on the layout of be3f760 |
-| Flat timing across both levels | closes in all three modes | closes: setup +17.3 ps (`func`, `bist`, SS); hold +9.9 ps (`func`, `bist`, FF), +18.3 ps (`shift`, FF); at 95f9a5d hold missed by 4.4 ps | `make flat-timing` on the layout of be3f760, `runs/hake_sf_flat_timing.txt` |
+| Top detailed routing and GDS | clean | no marker after the last repair's routing (1 h 40 min on 14 threads, 716,263 um of wire); sign-off's DRC, routing and lvs pass (5305ab4: 30 M6.W.3 at wide M6 wires) | top whole run of 85252fb |
+| Top setup, SS, routed, 3 modes | slack at least 0 | +19.5 ps (`func`, `bist`); +13.6 ps at 95f9a5d | top whole run of 85252fb |
+| Top hold, every corner, routed | slack at least 0 | +9.8 ps at FF in every mode; at 95f9a5d `shift` -5.2 ps on one endpoint, at a01fd15 -13.0 ps (`func`) and -32.8 ps (`shift`) | top whole run of 85252fb |
+| Top slew, routed | at most 320 ps | 308.0 ps at SS on `delaybuf_17_clk/A`, the clock port's net, none over (be3f760: 320.7 ps; 95f9a5d: `place12007/Y` 337.5 ps; 5305ab4: 10 pins, 441.8 ps; before the ECOs 55 pins) | top whole run of 85252fb |
+| Top clock slew and port skew | clock slew at most 60 ps, port skew at most 58.8 ps | worst register clock pin 49.9 ps at TT (be3f760: 60.9 ps); port skew 45.2 ps at TT, 48.3 ps at FF (66.8 and 67.5 ps at 95f9a5d) | top whole run of 85252fb |
+| Top static IR drop, routed | at most 2.5 % per rail (top share of 3 %) | 2.46 % VDD, 1.89 % VSS | top whole run of 85252fb |
+| Paths into or out of a macro or slice at the top, func, SS, routed | at least 60 ps | at least 65.4 ps (`u_slice_1/scan_in[0]`) | `make check-macro-slack` on the layout of 85252fb |
+| Top clock tree, routed | skew and insertion measured | core tree 689.0 ps insertion, 144.9 ps skew over the flops at SS; worst register clock pin 49.9 ps at TT (95f9a5d: 695.9, 164.5 and 59.6 ps) | `make top-clock-report TOP_CLOCK_STAGES=fix:6_final` on the layout of 85252fb |
+| Flat timing across both levels | closes in all three modes | closes: setup +19.4 ps (`func`, `bist`, SS); hold +9.8 ps (`func`, `bist`, FF); at 95f9a5d hold missed by 4.4 ps | `make flat-timing` on the layout of 85252fb, `runs/hake_sf_flat_timing.txt` |
 | Top ECO, global routes, one corner a session | setup and hold at least 0, slew at most 320 ps, clock slew at most 60 ps at TT, no overflow | setup -4.8 ps (`func`, SS), hold +20.1 ps (`func`, FF), +58.0 and +13.7 ps (`shift`, SS and FF); 4 pins over the slew limit at SS; worst clock pin slew 48.2 ps at TT; estimated wires | `make top-eco`, then `make top-eco-estimate` (`runs/hake_sf_eco_estimate.txt`), commit a01fd15 |
-| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9, equivalence and gate-level runs 24 of 24 pass; lines 100 %, branches 99.35 % (99.7 % in the first whole run); mutants 29 of 30 and 19 of 20, the two survivors in `hake_core_regs.sv` lines 237 and 245 | top whole run of be3f760; `--only` runs named in the route record |
+| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9, equivalence and gate-level runs 24 of 24 pass; lines 100 %, branches 99.35 % (99.7 % in the first whole run); mutants 29 of 30 and 19 of 20, the two survivors in `hake_core_regs.sv` lines 237 and 245 | top whole run of 85252fb; `--only` runs named in the route record |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
 [runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
@@ -116,8 +116,8 @@ the RTL of both levels at full size, the reference model and the
 self-checking testbench (twelve runs), the constraints of both levels by mode,
 the slice flow to GDS with its views and its whole sign-off run (PASS), the
 top placed, routed and streamed to a GDS with setup met and every macro
-side at 60 ps or more, its first whole sign-off run and flat timing (both
-with the misses below), and the project's own checks of the targets that
+side at 60 ps or more, its whole sign-off run (PASS, commit 85252fb) and
+flat timing across both levels (closed), and the project's own checks of the targets that
 sign-off does not measure.
 
 **RTL freeze** is declared at the commit whose message begins "RTL freeze"
@@ -131,16 +131,14 @@ one RTL change since then arms the slices' assertions after reset (commit
 kept from synthesis, and the slice's synthesized database is byte for byte
 the same.
 
-Open: the top's sign-off misses on the layout of its last repair (flow
-variant `fix`, commit be3f760): one register clock pin at 60.9 ps at TT
-and the clock port's net at 320.7 ps at SS, both moved over their limits
-by the last detailed routing; two mutant survivors of the top
-(`hake_core_regs.sv` lines 237 and 245), for which three searches found no
+Open: two mutant survivors of the top (`hake_core_regs.sv` lines 237 and
+245), which the mutant check accepts but for which three searches found no
 test at the ports (the one property that catches them lies inside the
 design, where the mutant check does not look; route record); `make
 signoff` run as one command; and the register files' power in the drop
 analysis (the limits add their estimate to the Liberty power where the
-requirements give it as the whole). Each miss is a row of [signoff/pending](signoff/pending).
+requirements give it as the whole). The last two are rows of
+[signoff/pending](signoff/pending); the mutant survivors are in the route record.
 
 ## Using it
 
@@ -176,7 +174,8 @@ the ECO, 1 h 40 min of detailed routing on 14 threads, 4.5 min for the
 finish step with the post-route swaps, and 18 min for its whole sign-off
 run; on 2026-12-23 the repair on the routed database took about 15 min
 and its detailed routing 1 h 34 min, and the last repair (`make top-fix`)
-took 8 min, its detailed routing 1 h 20 min and its finish 4.5 min (the same steps had taken 2 h 37 min, about 1 h 10 min, 3 h 31 min
+took 8 min, its detailed routing 1 h 20 to 1 h 40 min and its finish
+4.5 min (the same steps had taken 2 h 37 min, about 1 h 10 min, 3 h 31 min
 plus 4 h 03 min for the route ECO's second routing, 9 min and 47 min on
 the machine of commit 1466880).
 
