@@ -41,6 +41,8 @@ module hake_sf_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
+  // 1 only at the end of test=bist (check_held_copies)
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -109,7 +111,7 @@ module hake_sf_tb;
     .pready(pready),
     .pslverr(pslverr),
     .scan_clk(scan_clk),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in('0),
     .scan_out(scan_out)
@@ -181,6 +183,9 @@ module hake_sf_tb;
   int watchdog_us = 100;
 
   initial begin
+    string run_test;
+    // test=bist ends with twelve BIST runs at 10 ns (check_held_copies)
+    if ($value$plusargs("test=%s", run_test) && run_test == "bist") watchdog_us = 600;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     finished = 1'b1;
@@ -420,7 +425,10 @@ module hake_sf_tb;
   endtask
 
   task automatic check_logs_clear();
-    wait_cycles(120);
+    wait_cycles(8);
+    macros_idle = 1'b1;
+    wait_cycles(112);
+    macros_idle = 1'b0;
     expect_reg(ADDR_PROTO_ERR, 32'hffff_ffff, 32'd0, "PROTO_ERR");
     expect_reg(ADDR_ECC_LOG, 32'hffff_ffff, 32'd0, "ECC_LOG");
   endtask
@@ -1028,7 +1036,8 @@ module hake_sf_tb;
     finish_run("");
   endtask
 
-  // BIST on good and faulty macros, enable refused while it runs, start refused once enabled (R9)
+  // BIST on good and faulty macros, enable refused while it runs, start refused once enabled (R9),
+  // then the held register copies with both clock roots on scan_clk (check_held_copies)
   task automatic run_bist(output logic [31:0] status, output int cycles);
     longint start;
     longint finish;
@@ -1153,6 +1162,7 @@ module hake_sf_tb;
     wait_drained(3000, "traffic after BIST");
     expect_reg(ADDR_STATUS, 32'h0000_0027, 32'h0000_0003, "STATUS after a refused start");
     check_logs_clear();
+    check_held_copies();
     finish_run("");
   endtask
 
@@ -2160,6 +2170,87 @@ module hake_sf_tb;
     wait_drained(4000, "random traffic");
     check_logs_clear();
     finish_run("");
+  endtask
+
+  // Held register copies with both clock roots on scan_clk (test_mode 1, scan_en 0; Hake-SF
+  // interface, Clocks and resets), at the end of test=bist. The core and the APB side then
+  // run on one clock, at 10 ns, and a read can return the same copy as the read just before
+  // it, which the specified clocks never allow: there a new copy comes every third pclk
+  // cycle and the fastest read takes three. Both domains are reset around the switch.
+  // Checks in twelve BIST runs, each started and polled at another phase of the copies:
+  // - once STATUS.bist_done reads 1, BIST_CYCLES reads its final value (Hake-SF interface,
+  //   BIST: bist_done rises, then BIST_CYCLES gives the time taken). The read of BIST_CYCLES
+  //   right after each STATUS read can return that STATUS read's copy.
+  // - the copies follow the toggle: the core loads its held registers when it flips the
+  //   toggle, the toggle and its echo each pass a two-flop synchronizer, and the APB side
+  //   copies once per flip (Hake-SF plan, Reset and crossings). On one clock a copy is then
+  //   taken every 6 cycles, so two values of the running BIST_CYCLES differ by a multiple
+  //   of 6.
+  localparam int HOLD_COPY_CYCLES = 6;
+
+  task automatic check_held_copies();
+    logic [31:0] status;
+    logic [31:0] running;
+    logic [31:0] first_done;
+    logic [31:0] final_value;
+    logic [31:0] last_running;
+    bit have_running;
+    logic [31:0] values [$];
+    bit error;
+    bit completed;
+    int stale;
+    int off_step;
+    int steps;
+    core_reset_begin();
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    test_mode = 1'b1;
+    power_on();
+    wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+    stale = 0;
+    off_step = 0;
+    steps = 0;
+    for (int run = 0; run < 12; run++) begin
+      repeat (run % HOLD_COPY_CYCLES) @(negedge pclk);
+      reg_write(ADDR_BIST_CTRL, 32'd1, 1'b0, "BIST_CTRL.start");
+      // STATUS follows the core within 10 pclk cycles
+      repeat (10 + run / HOLD_COPY_CYCLES) @(negedge pclk);
+      status = '0;
+      have_running = 1'b0;
+      first_done = '0;
+      for (int poll = 0; poll < 2000 && !status[STATUS_BIST_DONE]; poll++) begin
+        reg_read(ADDR_STATUS, status, 1'b0, "STATUS");
+        u_apb.access(1'b0, ADDR_BIST_CYCLES, 32'd0, 1'b1, 1'b0, running, error, completed);
+        if (!completed || error) fail("APB read of BIST_CYCLES right after STATUS did not complete cleanly");
+        if (status[STATUS_BIST_DONE]) first_done = running;
+        else values.push_back(running);
+      end
+      if (!status[STATUS_BIST_DONE]) finish_run($sformatf("BIST never reported done in run %0d with test_mode 1", run));
+      repeat (40) @(negedge pclk);
+      reg_read(ADDR_BIST_CYCLES, final_value, 1'b0, "BIST_CYCLES");
+      // Steps while the count runs; it stops at its final value
+      have_running = 1'b0;
+      foreach (values[index]) begin
+        if (values[index] >= final_value) break;
+        if (have_running && values[index] != last_running) begin
+          steps++;
+          if ((values[index] - last_running) % HOLD_COPY_CYCLES != 0) begin
+            off_step++;
+            if (off_step == 1) fail($sformatf("BIST_CYCLES read %0d after %0d in run %0d: copies not %0d cycles apart", values[index], last_running, run, HOLD_COPY_CYCLES));
+          end
+        end
+        last_running = values[index];
+        have_running = 1'b1;
+      end
+      values.delete();
+      if (first_done != final_value) begin
+        stale++;
+        fail($sformatf("BIST_CYCLES read %0d right after STATUS.bist_done read 1 in run %0d, and %0d later", first_done, run, final_value));
+      end
+    end
+    $display("held copies with test_mode 1: %0d steps of the running BIST_CYCLES, %0d not a multiple of %0d; %0d runs with BIST_CYCLES behind STATUS.bist_done",
+             steps, off_step, HOLD_COPY_CYCLES, stale);
+    if (steps < 100) fail($sformatf("only %0d steps of the running BIST_CYCLES were read", steps));
   endtask
 
   // Run selection

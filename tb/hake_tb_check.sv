@@ -11,6 +11,11 @@ package hake_tb_check;
   bit checking = 1'b0;
   bit finished = 1'b0;
 
+  // Set while the block has no work left (traffic drained, no BIST, no sweep).
+  // A way macro enabled then spends read power for nothing, and its model
+  // fails the run (tb/macros/fakeram_256x64.sv).
+  bit macros_idle = 1'b0;
+
   function automatic void fail(string message);
     if (finished) return;
     if (errors < 40) $display("ERROR cycle %0d: %s", cycle, message);

@@ -18,6 +18,14 @@ module fakeram_256x64 (
   // As in the kit's model, a write cycle reads the old word and a cycle with the macro
   // disabled leaves the output unknown. Two-state simulation cannot show X, so we invert
   // the word instead, and logic that uses a read a cycle late sees wrong data.
+  // The bench marks the windows in which the block has no work; an enabled cycle
+  // there costs the macro's read power for nothing.
+  always @(posedge clk) begin
+    if (ce_in && hake_tb_check::macros_idle) begin
+      hake_tb_check::fail($sformatf("%s enabled while the block is idle", self));
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= hake_fault_pkg::apply(self, int'(addr_in), mem[addr_in]);

@@ -79,8 +79,8 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | SLVT share | at most 25 % per level | 0 % at both levels (top on its placed netlist) | `make check-vt`, top place report |
 | Slice starting utilization | 53 % | 53.7 % at the floorplan | `make slice-check-floorplan` |
 | Scan chains | every flop, at most 700 per chain | slice 4 x 386 flops; top 12 chains of 542 or 543 flops; all 28 chains of the placed top (commit 70b1b80) with its slices shift correctly | `make check-scan` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; slice 28 of 30 and 18 of 20 | CI `ci-bench-top`, slice whole run |
-| Line and branch coverage | 90 % | 100 % lines, 99.7 % branches (top); 100 % and 100 % (slice) | `--only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20, one survivor (`hake_slice.sv:307`, no test found) | `--only` runs of 2026-12-23, [runs/mutants.rst](runs/mutants.rst) |
+| Line and branch coverage | 90 % | 100 % lines, 99.68 % branches (top); 100 % and 98.89 % (slice) | `--only` runs of 2026-12-23, [runs/mutants.rst](runs/mutants.rst) |
 | Top setup at SS, placed | within about 5 % of 1.176 ns | +14.5 ps, no failing endpoint (commit 70b1b80); -218.1 ps on `res_valid` alone in the build of the RTL-freeze commit, met after the tree's repair | top place |
 | Paths into or out of a macro or slice at the top, func, SS, placed | at least 60 ps | 14.5 and 22.0 ps on two slice pins (`init_done` of the east column), every other pin at least 164 ps | top place, commit 70b1b80 |
 | Top setup at SS after the clock tree | slack at least 0 | -73.0 ps on one endpoint (`res_valid`), next +13.7 ps; hold +32.2 ps at FF | top clock tree, build of the RTL-freeze commit |
@@ -100,7 +100,7 @@ named in the row ([runs/hake_sf_place.rst](runs/hake_sf_place.rst),
 | Top clock tree, routed | skew and insertion measured | core tree 689.0 ps insertion, 144.9 ps skew over the flops at SS; worst register clock pin 49.9 ps at TT (95f9a5d: 695.9, 164.5 and 59.6 ps) | `make top-clock-report TOP_CLOCK_STAGES=fix:6_final` on the layout of 85252fb |
 | Flat timing across both levels | closes in all three modes | closes: setup +19.4 ps (`func`, `bist`, SS); hold +9.8 ps (`func`, `bist`, FF); at 95f9a5d hold missed by 4.4 ps | `make flat-timing` on the layout of 85252fb, `runs/hake_sf_flat_timing.txt` |
 | Top ECO, global routes, one corner a session | setup and hold at least 0, slew at most 320 ps, clock slew at most 60 ps at TT, no overflow | setup -4.8 ps (`func`, SS), hold +20.1 ps (`func`, FF), +58.0 and +13.7 ps (`shift`, SS and FF); 4 pins over the slew limit at SS; worst clock pin slew 48.2 ps at TT; estimated wires | `make top-eco`, then `make top-eco-estimate` (`runs/hake_sf_eco_estimate.txt`), commit a01fd15 |
-| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9, equivalence and gate-level runs 24 of 24 pass; lines 100 %, branches 99.35 % (99.7 % in the first whole run); mutants 29 of 30 and 19 of 20, the two survivors in `hake_core_regs.sv` lines 237 and 245 | top whole run of 85252fb; `--only` runs named in the route record |
+| Top gate-level runs, crossings, equivalence, coverage, mutants | clean, 90 %, 26 of 30 and 14 of 20 | crossings 9 of 9, equivalence and gate-level runs 24 of 24 pass; lines 100 %, branches 99.35 % (99.7 % in the first whole run); mutants 29 of 30 and 19 of 20, the two survivors in `hake_core_regs.sv` lines 237 and 245, both caught since by a new test (30 of 30, 20 of 20 in the `--only` run of 2026-12-23) | top whole run of 85252fb; `--only` runs named in the route record and in [runs/mutants.rst](runs/mutants.rst) |
 
 Sizes at the first synthesis, and the choice of 12 ways, are in
 [runs/size_choice.rst](runs/size_choice.rst): a slice synthesizes to 11,970
@@ -131,14 +131,21 @@ one RTL change since then arms the slices' assertions after reset (commit
 kept from synthesis, and the slice's synthesized database is byte for byte
 the same.
 
-Open: two mutant survivors of the top (`hake_core_regs.sv` lines 237 and
-245), which the mutant check accepts but for which three searches found no
-test at the ports (the one property that catches them lies inside the
-design, where the mutant check does not look; route record); `make
-signoff` run as one command; and the register files' power in the drop
-analysis (the limits add their estimate to the Liberty power where the
-requirements give it as the whole). The last two are rows of
-[signoff/pending](signoff/pending); the mutant survivors are in the route record.
+The top's two mutant survivors (`hake_core_regs.sv` lines 237 and 245) and
+two of the slice's (`hake_way.sv` line 62) are caught since 2026-12-23. One
+test runs the held register copies with `test_mode` at 1, where both clock
+roots take `scan_clk`. The other is an idle check in the way macro's
+model ([runs/mutants.rst](runs/mutants.rst)).
+
+Open:
+- One slice mutant survives (`hake_slice.sv` line 307). Reasoning, not a
+  proof, says it changes no output, and no test was found.
+- `make signoff` has not been run as one command.
+- The register files' power in the drop analysis: the limits add their
+  estimate to the Liberty power, where the requirements give it as the
+  whole.
+
+The last two are rows of [signoff/pending](signoff/pending).
 
 ## Using it
 
