@@ -105,15 +105,19 @@ Survivor: ``hake_slice.sv:307``
 -------------------------------
 
 ``cpl_next_victim`` stuck at 1. The east strip then takes a victim mark
-(``results_ahead`` and ``ahead_clear`` of the match entry) on every
-completion of that slice, not only on those with a victim. Such a mark
-is read only by the snoop of its own match entry. That snoop follows
-only a victim completion of the same entry, and that completion writes
-the mark again first. So, by this reasoning, the extra marks change no
-output.
+(``results_ahead`` and ``ahead_clear`` of the completion's match entry) on
+every completion of that slice, not only on those with a victim. A mark is
+read only by a snoop that carries the same match index.
 
-This is reasoning, not a proof. Sign-off's equivalence analysis did not
-decide the mutant, since the slice's instances are cut out there. In a
+A spurious mark sets that entry's count to the results then in the queue.
+The queue is first in, first out, so every result still ahead of a pending
+snoop is among them. A spurious mark can therefore only hold a snoop back
+longer, never let it pass a result that entered the queue before it
+(Hake-SF interface, Snoops). The interface bounds no snoop delay, so by
+this reasoning no bench check can fail on it.
+
+This is reasoning, not a proof. Sign-off's analysis did not replace the
+mutant, which stays a survivor in its table. In a
 scratch build with the mutant in all four slices, all 12 runs passed.
 No better test was found. The slice's control figure is 19 of 20
 against the bar of 14.

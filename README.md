@@ -139,7 +139,8 @@ model ([runs/mutants.rst](runs/mutants.rst)).
 
 Open:
 - One slice mutant survives (`hake_slice.sv` line 307). Reasoning, not a
-  proof, says it changes no output, and no test was found.
+  proof, says it can only delay a snoop, which the interface does not
+  bound. No test was found.
 - `make signoff` has not been run as one command.
 - The register files' power in the drop analysis: the limits add their
   estimate to the Liberty power, where the requirements give it as the
