@@ -31,7 +31,11 @@ at FF) are met in every mode, the clk port skew is 48.3 ps at FF against
 58.8 ps, the worst register clock pin 49.9 ps at TT, the worst slew
 308.0 ps at SS, and DRC, LVS, routing, IR drop (2.46 % VDD), power
 (349.3 mW), gate-level runs, crossings, equivalence, coverage and mutants
-pass. The margins are thin, and each full detailed routing of the top has
+pass. Both whole runs were repeated on 2026-12-23 at commit 336b239, with
+the bench's new tests for the mutant survivors: `SIGNOFF PASS hake_sf`
+(29 passed, the same figures) and `SIGNOFF PASS hake_slice` (27 passed,
+setup +19.4 ps, hold +11.0 ps; console in
+[runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)). The margins are thin, and each full detailed routing of the top has
 moved such figures by up to 10 ps. Flat timing across both levels on that
 layout ([runs/hake_sf_flat_timing.txt](runs/hake_sf_flat_timing.txt))
 closes in every mode at both corners (setup +19.4 ps, hold +9.8 ps).
