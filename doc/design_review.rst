@@ -71,7 +71,7 @@ are named by their plusargs (``test=...``).
      - high
      - BIST only after reset and before enable, ``pslverr`` otherwise, sweep
        after BIST.
-     - ``test=bist``, ``test=bist_rules``
+     - ``test=bist``
    * - R10
      - A core reset alone left the credit loops out of step.
      - medium
@@ -90,7 +90,7 @@ are named by their plusargs (``test=...``).
      - The result carries ``rsp_due`` and ``mid``; the entry blocks the line
        until every named holder has answered; read-owned stores only the
        requester.
-     - ``test=holders``
+     - ``test=conflict``
    * - S2
      - Several victims complete in one cycle, but the payload macro has one
        write port.
@@ -111,7 +111,7 @@ are named by their plusargs (``test=...``).
      - high
      - The core decides both: enable is refused during BIST, BIST is refused
        while enabled, and no credit returns before the sweep after BIST.
-     - ``test=bist_rules``
+     - ``test=bist``, ``test=apb_reset``
    * - S5
      - An uncorrectable entry hid a device that still held the line.
      - high
