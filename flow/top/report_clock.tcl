@@ -116,6 +116,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sink_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"]
   }
 }
+# Clock gates' own clock pins, which all_registers leaves out
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gate_count
+  }
+}
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "is_clock == 1"]
+if {[llength $gate_pins] != $gate_count} {
+  utl::error FLW 942 "Found the clock pin of [llength $gate_pins] of $gate_count clock gates."
+}
+lappend sink_pins {*}$gate_pins
 set sink_pins [lsort -unique $sink_pins]
 
 # Path iterators read the timing graph as it stands, so it is brought up to date first
