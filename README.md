@@ -145,7 +145,11 @@ Open:
 - One slice mutant survives (`hake_slice.sv` line 307). Reasoning, not a
   proof, says it can only delay a snoop, which the interface does not
   bound. No test was found.
-- `make signoff` has not been run as one command.
+- `make signoff` has not been run to its end as one command. It takes
+  about 7.5 h here, more than a session allows. A try from a clean clone
+  on 2026-12-23 was stopped at the second of the top's three detailed
+  routings. Every result up to there matched the build of record (route
+  record, section Not run or not met).
 - The register files' power in the drop analysis: the limits add their
   estimate to the Liberty power, where the requirements give it as the
   whole.
@@ -173,7 +177,7 @@ GDS) and `make top-fix` (the last repair on that layout, detailed routing
 and the top's final GDS), `make flat-timing` (both levels flat, every mode at SS
 and FF), `make top-power-sources` (the bump feed points for sign-off's IR
 check), `make signoff` (both levels from a clean checkout to GDS, both
-sign-off runs and the project's own checks, each step run to its end; not yet run end to end), and
+sign-off runs and the project's own checks, each step run to its end; not yet run end to end, about 7.5 h), and
 `make check-all` (the project's own checks, each with a `-fails`
 target that shows it failing on a bad input from `tests/cases/`).
 
