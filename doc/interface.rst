@@ -312,6 +312,16 @@ its device before it forwards any later snoop to that device, whether the
 snoop is a victim snoop from ``snp`` or one that the port logic sends for the
 ``holders`` of a later result.
 
+A victim snoop leaves by the later of two cycles: 6 cycles after the result
+that made its victim, and 3 cycles after the snoop before it. This holds when
+both east channels can send in every cycle from that result up to the bound.
+A channel can send in a cycle when its credits sent three or more cycles
+earlier outnumber its transfers before that cycle, because Hake-SF registers a
+credit before it counts it. For example, a read that evicts in an idle block
+gives its result in cycle 10 and its snoop in cycle 16. Evicting reads to the
+four slices in turn, one a cycle, give snoops in cycles 16 to 19, 22 to 25 and
+so on, four in every six cycles.
+
 Snoop responses
 ---------------
 

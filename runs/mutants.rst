@@ -109,15 +109,87 @@ Survivor: ``hake_slice.sv:307``
 every completion of that slice, not only on those with a victim. A mark is
 read only by a snoop that carries the same match index.
 
-A spurious mark sets that entry's count to the results then in the queue.
-The queue is first in, first out, so every result still ahead of a pending
-snoop is among them. A spurious mark can therefore only hold a snoop back
-longer, never let it pass a result that entered the queue before it
-(Hake-SF interface, Snoops). The interface bounds no snoop delay, so by
-this reasoning no bench check can fail on it.
+The first record of this survivor said that a spurious mark can only hold a
+snoop back, and that no check can fail on it because the interface bounded no
+snoop's departure. The bound is now stated and checked (below), but the
+mutant still passes, because a spurious mark never reaches a snoop at all. A
+completion always carries the index of an entry that holds a lookup (the
+match table asserts this). A victim's entry waits from its completion until
+every holder has answered, and a holder answers only a snoop that has left.
+So a spurious mark lands only on an index whose snoop has already left, and
+the next victim on that index writes its own mark before its snoop is built.
+With the neighbours keeping the interface's rules, the mutant changes nothing
+at any port of the top. Only a victim answer sent before its snoop could
+bring a spurious mark to a waiting snoop, and the interface gives no outcome
+for that.
 
-This is reasoning, not a proof. Sign-off's analysis did not replace the
-mutant, which stays a survivor in its table. In a
-scratch build with the mutant in all four slices, all 12 runs passed.
-No better test was found. The slice's control figure is 19 of 20
-against the bar of 14.
+Scratch builds (Verilator with the bench's own options, not committed) had
+the mutant in all four slices, with the bench as it was before this change:
+
+* every result and snoop left the east edge in the same cycle with the same
+  word as with the design, in all 12 runs;
+* a monitor on the east strip counted 52,384 marks with the mutant and 2,814
+  with the design. None of them fell on a match index whose snoop had not
+  yet left.
+
+The bound. A victim snoop leaves by the later of two cycles: 6 cycles after
+the result that made its victim, and 3 cycles after the snoop before it,
+while both east channels can send (Hake-SF interface, Snoops). It follows
+from the pipeline. With nothing ahead of it, a victim's completion reaches
+the east strip in cycle ``c`` (9 for an idle request), and its result leaves
+in ``c+1`` at the earliest. The match table registers the completion
+(``c+1``), the snoop builder's buffer holds the victim from ``c+2`` and
+writes the payload then, reads it in ``c+3``, and registers the snoop word
+for ``c+5``. The east snoop queue takes it in ``c+6`` and the port register
+sends it in ``c+7``, which is 6 cycles after the earliest result. The
+builder sends against four credits of the snoop queue, and a credit comes
+back one cycle after its snoop has left, a loop of 6 cycles. A snoop held by
+that loop therefore leaves at most 3 cycles after the one before it (four
+snoops in every six cycles). Results queued in the victim's cycle from
+higher slices leave in the next two cycles, and a snoop can leave in the
+cycle after the last result ahead of it, so they do not move the bound. A
+credit counts inside the block from the third cycle after it is sent,
+because the credit input is registered and then counted.
+
+The check. ``check_snoop_deadlines`` in ``tb/hake_tb_check.sv`` is called by
+the port logic model (``tb/hake_tb_port_logic.sv``) every cycle. It fails
+the run (assertion ``snoop_in_time``) when a victim snoop has not left by
+its bound, unless either east channel could not send in some cycle between
+the result and the bound. ``test=completions`` now includes
+``check_victim_burst``, with twelve evicting reads over the four slices, one
+a cycle, so that the second term of the bound is reached. The run list is
+unchanged at 12 runs. Over the 12 runs, 2,724 of 2,826 victim snoops were
+timed against the bound (190 of them with the bound set by the snoop
+before), and the others had a blocked east channel in their window. In a
+scratch build with a trace of every timed snoop, 2,500 left exactly 6 cycles
+after their result, and in the burst the fifth and ninth snoops left exactly
+3 cycles after the ones before them, so neither term has any slack.
+
+Seen to fail, on a different input. The line-307 mutant cannot fail the
+check, as shown above, and with it in all four slices the new bench passed
+all 12 runs in a scratch build. A scratch copy of the RTL with one more
+register on the snoop port (every snoop one cycle late) failed 11 of the 12
+runs (``test=slow_snoop`` makes no victims), for example ``test=latency``::
+
+  ERROR cycle 2588: victim snoop for line 207cfc772b48 (mid 2) not sent by cycle 2588: its result left in cycle 2582, no snoop before it, and both east channels could send
+  BENCH FAIL 6 checks failed, first: victim snoop for line 207cfc772b48 (mid 2) not sent by cycle 2588: its result left in cycle 2582, no snoop before it, and both east channels could send
+
+The same copy passed all 12 runs with the bench as it was before this check.
+
+Result, with the bench and interface of this change:
+
+* ``signoff run signoff/hake_slice.toml --only design,bench,mutants -j 4``
+  (outside ``build/``): design 14 of 14, bench 15 of 15, mutants 30 of 30
+  (one more proved equivalent: ``rtl/hake_slice_merge.sv:59``) and 19 of 20.
+  The survivor is still ``rtl/hake_slice.sv:307``, ``cpl_next_victim`` stuck
+  at 1.
+* ``signoff run signoff/hake_sf.toml --only design,bench,mutants -j 4``
+  (outside ``build/``): design 14 of 14, bench 17 of 17, mutants 30 of 30
+  (one proved equivalent: ``rtl/hake_regfile_collar.sv:78``) and 20 of 20.
+
+Coverage and gate-level runs were not repeated with the new bench.
+
+This is reasoning and simulation, not a proof. Sign-off's analysis did not
+replace the mutant, since it judges the slice's own outputs, where
+``cpl_next_victim`` does change. The survivor stays listed in its table. The
+slice's control figure is 19 of 20 against the bar of 14.

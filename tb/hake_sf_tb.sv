@@ -323,8 +323,8 @@ module hake_sf_tb;
     report_leftovers();
     $display("east credits held by the block: res %0d snp %0d; west credits held by the bench: hreq %0d dreq %0d srsp %0d",
              u_res_rule.held, u_snp_rule.held, u_hreq_rule.held, u_dreq_rule.held, u_srsp_rule.held);
-    $display("results %0d (host %0d, device %0d), snoops %0d, victims %0d, responses %0d, results with rsp_due %0d, with ecc_err %0d, peak waiting mids %0d",
-             results_seen, results_by_src[0], results_by_src[1], snoops_seen, victims_made, responses_sent, rsp_due_results, ecc_results, waiting_peak);
+    $display("results %0d (host %0d, device %0d), snoops %0d (%0d timed against their bound, %0d of them paced by the snoop before), victims %0d, responses %0d, results with rsp_due %0d, with ecc_err %0d, peak waiting mids %0d",
+             results_seen, results_by_src[0], results_by_src[1], snoops_seen, snoops_timed, snoops_paced, victims_made, responses_sent, rsp_due_results, ecc_results, waiting_peak);
     if (reason != "") fail(reason);
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
@@ -2126,6 +2126,18 @@ module hake_sf_tb;
     response_latency = 16;
   endtask
 
+  // Evicting reads issued one a cycle over the four slices, faster than the snoops can
+  // leave, so that the later snoops are paced by the ones before them
+  task automatic check_victim_burst();
+    for (int index = 0; index < 12; index++) begin
+      for (int way = 0; way < WAYS; way++) push(1'b1, OP_RD_SHARED, (index + way) % 16, fresh_line(index % SLICES, 200 + index / SLICES));
+    end
+    wait_drained(4000, "full sets for a burst of victims");
+    @(negedge clk);
+    for (int index = 0; index < 12; index++) push(1'b1, OP_RD_SHARED, 5, fresh_line(index % SLICES, 200 + index / SLICES));
+    wait_drained(1000, "a burst of victims");
+  endtask
+
   task automatic test_completions();
     bring_up();
     check_aligned_completions();
@@ -2133,6 +2145,7 @@ module hake_sf_tb;
       sweep_victims(slice, 140 + slice);
       rank_victims(slice, 150 + slice);
     end
+    check_victim_burst();
     check_victim_marks();
     check_logs_clear();
     finish_run("");

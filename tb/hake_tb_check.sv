@@ -89,9 +89,19 @@ package hake_tb_check;
     logic [MATCH_INDEX_BITS-1:0] mid;
     logic excl;
     longint made;
+    bit stalled;
+    bit late;
   } snoop_t;
 
   snoop_t expected_snoops [$];
+
+  // Latest departure of a victim snoop while both east channels can send
+  // (Hake-SF interface, Snoops)
+  localparam int SNOOP_AFTER_RESULT = 6;
+  localparam int SNOOP_AFTER_SNOOP = 3;
+  longint last_snoop = -1;
+  longint snoops_timed = 0;
+  longint snoops_paced = 0;
 
   // Victim lines that later requests chase, and the match index of each line's last result
   bit keep_victims = 1'b0;
@@ -150,6 +160,7 @@ package hake_tb_check;
     line_pending.delete();
     line_released.delete();
     expected_snoops.delete();
+    last_snoop = -1;
     for (int mid = 0; mid < MATCH_ENTRIES; mid++) begin
       mid_pending[mid] = 0;
       mid_released[mid] = -1;
@@ -318,6 +329,8 @@ package hake_tb_check;
       snoop.mid = mid;
       snoop.excl = expected.victim_excl;
       snoop.made = seen;
+      snoop.stalled = 1'b0;
+      snoop.late = 1'b0;
       expected_snoops.push_back(snoop);
       victims_made++;
       add_wait(expected.victim_line, mid, $countones(expected.victim_holders));
@@ -340,6 +353,11 @@ package hake_tb_check;
     end
     snoop = expected_snoops[found];
     expected_snoops.delete(found);
+    if (!snoop.stalled) begin
+      snoops_timed++;
+      if (last_snoop >= 0 && last_snoop + SNOOP_AFTER_SNOOP > snoop.made + SNOOP_AFTER_RESULT) snoops_paced++;
+    end
+    last_snoop = seen;
     if (snoop.made >= seen) begin
       fail($sformatf("snoop for line %h left in the cycle of the result that made its victim", snoop.line));
     end
@@ -347,6 +365,24 @@ package hake_tb_check;
       fail($sformatf("snoop mismatch for line %h: expected holders %h mid %0d excl %0d, got holders %h mid %0d excl %0d", snoop.line, snoop.holders, snoop.mid, snoop.excl, data[61:46], data[66:62], data[67]));
     end
     owe_responses(snoop.holders, snoop.mid, 1'b1, snoop.line, seen);
+  endfunction
+
+  // Snoops still waiting at the end of cycle now. A cycle in which either east channel
+  // cannot send excuses every snoop then waiting from the bound.
+  function automatic void check_snoop_deadlines(longint now, bit east_free);
+    longint deadline;
+    foreach (expected_snoops[i]) begin
+      if (!east_free) expected_snoops[i].stalled = 1'b1;
+      deadline = expected_snoops[i].made + SNOOP_AFTER_RESULT;
+      if (last_snoop >= 0 && last_snoop + SNOOP_AFTER_SNOOP > deadline) deadline = last_snoop + SNOOP_AFTER_SNOOP;
+      snoop_in_time : assert (expected_snoops[i].stalled || expected_snoops[i].late || now < deadline)
+        else begin
+          expected_snoops[i].late = 1'b1;
+          fail($sformatf("victim snoop for line %h (mid %0d) not sent by cycle %0d: its result left in cycle %0d, %s, and both east channels could send",
+                         expected_snoops[i].line, expected_snoops[i].mid, deadline, expected_snoops[i].made,
+                         last_snoop < 0 ? "no snoop before it" : $sformatf("the snoop before it in cycle %0d", last_snoop)));
+        end
+    end
   endfunction
 
   // Response due by cycle send, if any

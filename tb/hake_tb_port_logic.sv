@@ -31,6 +31,12 @@ module hake_tb_port_logic (
   longint snoops_taken = 0;
   longint first_result_credit = -1;
 
+  // Credits and transfers of each east channel, [0] results and [1] snoops. The block
+  // registers a credit and then counts it, so a credit sent in cycle t carries a
+  // transfer from cycle t+3 on. credits_sent holds the totals up to t-1, t-2 and t-3.
+  longint credits_sent [2][3];
+  longint transfers [2];
+
   initial begin
     res_credit = 1'b0;
     snp_credit = 1'b0;
@@ -43,10 +49,26 @@ module hake_tb_port_logic (
       snoop_ready = 0;
       result_returns.delete();
       snoop_returns.delete();
+      for (int channel = 0; channel < 2; channel++) begin
+        credits_sent[channel] = '{0, 0, 0};
+        transfers[channel] = 0;
+      end
       res_credit <= 1'b0;
       snp_credit <= 1'b0;
     end else begin
+      bit east_free;
       edges_out_of_reset++;
+
+      // Both channels can send in this cycle
+      east_free = credits_sent[0][2] > transfers[0] && credits_sent[1][2] > transfers[1];
+      transfers[0] += longint'(res_valid);
+      transfers[1] += longint'(snp_valid);
+      for (int channel = 0; channel < 2; channel++) begin
+        credits_sent[channel][2] = credits_sent[channel][1];
+        credits_sent[channel][1] = credits_sent[channel][0];
+      end
+      credits_sent[0][0] += longint'(res_credit);
+      credits_sent[1][0] += longint'(snp_credit);
 
       // Results ahead of snoops taken in the same cycle, so a GO always precedes a later snoop
       if (res_valid) begin
@@ -59,6 +81,7 @@ module hake_tb_port_logic (
         if (return_snoop_credits) snoop_returns.push_back(cycle + longint'(return_delay));
         check_snoop(snp_data, cycle);
       end
+      check_snoop_deadlines(cycle, east_free);
 
       // Initial credits from the earliest edge the interface allows
       if (edges_out_of_reset == first_credit_edge) begin
