@@ -26,6 +26,7 @@ bench-top:
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/power.mk
+-include flow/rc.mk
 -include flow/signoff.mk
 
 clean:

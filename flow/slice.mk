@@ -5,7 +5,7 @@ SLICE_WORK = $(SLICE_ROOT)/build/hake_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/hake_slice/base
 # Pinned thread count: a run repeats exactly only at the same count
 SLICE_CORES ?= 8
-SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
+SLICE_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
   WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES) $(SLICE_ORFS_ARGS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-place-report slice-cts slice-route slice-final

@@ -1,48 +1,29 @@
-# Last repair of the top on its routed database (make top-fix, flow
-# variant fix), two sessions, one mode each (OpenROAD holds one SDC a
-# session):
+# ECO on the routed top (make top-eco, flow variant eco), one mode a session
 #
-#   ECO_FIX_MODE=func: reads the finished layout of flow variant post
-#     (6_final.odb) with its extraction (6_final.spef); takes out the clock
-#     delay buffers named in ECO_FIX_CLOCK_REMOVE; swaps the driver of every
-#     pin whose slew at SS is over ECO_FIX_SLEW to the strongest buffer;
-#     repairs hold in func; legalizes the new and changed cells with every
-#     other cell locked; writes the nets that it changed to ECO_FIX_TOUCHED.
-#   ECO_FIX_MODE=shift: reads that database and the same extraction; starts
-#     an incremental global route, marks the func session's nets as changed,
-#     repairs hold in shift, legalizes, ends the incremental global route
-#     and destroys every wire, keeping the guides. Its database is flow
-#     variant fix's 5_1_grt.odb, which the flow's detailed routing then
-#     routes whole.
+# The top is routed in detail once (flow variant route). This stage mends
+# what that layout's own extraction still misses, changes only the cells
+# and nets that need it, and hands the changed nets alone to detailed
+# routing. OpenROAD holds one SDC a session, hence two sessions:
 #
-# The reasons, from the whole run of flow variant post (commit ef82883's
-# records, runs/hake_sf_signoff.txt):
-#   - clk port skew 66.8 ps at TT and 67.5 ps at FF against 58.8 ps. The
-#     port registers of the east side (u_east, on the tree behind the clone
-#     of the clock mux) read about 50 ps after those of the west side: the
-#     clock reaches the clone through three delay buffers
-#     (delaybuf_17..19_clk) and the east registers' tree through two more
-#     (delaybuf_2_clk, delaybuf_3_clk). On that layout, with delaybuf_19_clk
-#     and delaybuf_3_clk taken out in a trial session (the nets joined, no
-#     new wires), the east registers read 14 to 26 ps earlier and the port
-#     registers' latest came within 44.2 ps of the mean at FF, 37.5 at TT
-#     and 31.9 at SS; hold at FF went from 6.1 to 10.2 ps in func and shift
-#     stayed as it was; flat timing's hold at FF in func went from -4.4 to
-#     +10.3 ps (u_east.cpl_victim[1], from u_slice_1), setup at SS stayed at
-#     13.6 ps.
-#   - shift hold at FF -5.2 ps (scan_in[17] to u_slice_1/scan_in[1]): the
-#     post-route repair's route session repaired hold in func only after its
-#     new global route. The flow's extraction of that layout reads this
-#     path as sign-off does (-5.2 ps), so the repair here uses it.
-#   - slew at SS over 320 ps at place12007/Y (337.5 ps, a BUFx3 driving
-#     lk_tag[7] into u_slice_2).
+#   ECO_FIX_MODE=func: reads the routed layout (6_final.odb of flow variant
+#     route) with its extraction; a leaf with a register or clock gate
+#     clock pin over ECO_FIX_CLOCK_PIN_SLEW at SS is split in two, a clock
+#     buffer whose input is over ECO_FIX_SLEW gets a smaller input, and the
+#     driver of every pin over ECO_FIX_SLEW at SS gets the strongest
+#     buffer; then hold in func; writes the nets it changed to
+#     ECO_FIX_TOUCHED.
+#   ECO_FIX_MODE=shift: reads that database and the same extraction; marks
+#     the func session's nets as changed for an incremental global route,
+#     repairs hold in shift, and ends the incremental global route. The
+#     wires of the changed nets are destroyed, every other wire stays, and
+#     eco_detail_route.tcl then routes the changed nets alone.
 #
-# Settings (environment): ECO_FIX_MODE, ECO_FIX_IN, ECO_FIX_SPEF,
+# Settings (environment): ECO_FIX_MODE, ECO_FIX_IN, ECO_FIX_BASE (the
+# routed database that the stage starts from), ECO_FIX_SPEF,
 # ECO_FIX_OUT, ECO_FIX_TOUCHED (file of changed nets), ECO_FIX_HOLD_MARGIN
 # (ps), ECO_FIX_SLEW (ps at SS), ECO_FIX_CLOCK_PIN_SLEW (ps at SS),
-# ECO_FIX_CLOCK_REMOVE (instance names), ECO_FIX_CLOCK_BUFFER (the tree's
-# buffer), ECO_FIX_CLOCK_SMALL (the buffer with the smallest input),
-# ECO_FIX_STRONG (the strongest buffer).
+# ECO_FIX_CLOCK_SMALL (the buffer with the smallest input), ECO_FIX_STRONG
+# (the strongest buffer).
 
 set mode $::env(ECO_FIX_MODE)
 if {$mode ni {func shift}} {
@@ -91,6 +72,21 @@ if {$mode eq "shift"} {
 
 if {$mode eq "func"} {
   remove_fillers
+
+  # The strips between the slices and the die's edge were closed on M2 to
+  # M5 for routing (strips.tcl); the finished layout carries no obstruction
+  # of its own, so they go here, ahead of the ECO's own routing.
+  set core [$block getCoreArea]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] in {M2 M3 M4 M5}
+        && ([$box yMax] >= [$core yMax] || [$box yMin] <= [$core yMin])} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  utl::info FLW 871 "$removed strip obstructions taken out"
 }
 
 # Cells as they stand, to find what the repair changes
@@ -165,47 +161,14 @@ proc strong_driver {inst master_name why} {
 }
 
 if {$mode eq "func"} {
-  # Clock delay buffers taken out: each must be a buffer between two clock
-  # nets, its loads go onto its input net.
-  foreach name $::env(ECO_FIX_CLOCK_REMOVE) {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 858 "Clock buffer $name is not in the database."
-    }
-    set master [[$inst getMaster] getName]
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    if {![regexp {^BUFx} $master] || $in_net eq "NULL" || $out_net eq "NULL"
-        || [$in_net getSigType] ne "CLOCK" || [$out_net getSigType] ne "CLOCK"} {
-      utl::error FLW 859 "$name ($master) is not a buffer between two clock nets."
-    }
-    set loads {}
-    foreach term [$out_net getITerms] {
-      if {[$term getInst] ne $inst} {
-        lappend loads $term
-      }
-    }
-    foreach term $loads {
-      $term disconnect
-      $term connect $in_net
-    }
-    utl::info FLW 860 "$name ($master) taken out: [$in_net getName] now drives [join [lmap term $loads {$term getName}] {, }]"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    dict set touched [$in_net getName] 1
-  }
-  fix_report "After the clock buffers"
-
-  # Clock nets. A register clock pin over ECO_FIX_CLOCK_PIN_SLEW at SS gets
-  # a tree buffer of its own beside it; every such pin was already behind a
-  # BUFx16f leaf driver at the end of a long wire. A buffer on a clock net
-  # whose input is over ECO_FIX_SLEW (delaybuf_17_clk, at the end of the
-  # clock port's 210 um net) becomes ECO_FIX_CLOCK_SMALL, whose input pin
-  # is 0.51 fF against the BUFx12's 1.12 fF. A repeater halfway along that
-  # net was tried first: with its new nets not yet extracted, the east
-  # side's registers read about 50 ps earlier, setup at SS fell to -37.7 ps
-  # and hold repair put in 75 buffers, none of which could be judged before
-  # another extraction.
+  # Clock nets. A leaf with a register or clock gate clock pin over
+  # ECO_FIX_CLOCK_PIN_SLEW at SS is split in two (clock_leaf.tcl). A
+  # buffer on a clock net whose input is over ECO_FIX_SLEW becomes
+  # ECO_FIX_CLOCK_SMALL, whose input pin is 0.51 fF against the BUFx12's
+  # 1.12 fF. A repeater halfway along the clock port's net was tried on an
+  # earlier layout: with its new nets not yet extracted, the east side's
+  # registers read about 50 ps earlier, setup at SS fell to -37.7 ps and
+  # hold repair put in 75 buffers that no extraction had judged.
   set clock_pins {}
   set clock_inputs {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
@@ -219,7 +182,7 @@ if {$mode eq "func"} {
       utl::error FLW 866 "No slew for [get_full_name $pin]: $slew"
     }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
       if {$slew > $::env(ECO_FIX_CLOCK_PIN_SLEW)} {
         lappend clock_pins [list $pin $iterm $slew]
       }
@@ -227,20 +190,21 @@ if {$mode eq "func"} {
       lappend clock_inputs [list $pin $iterm $slew]
     }
   }
-  set count 0
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  source $::env(HAKE_ROOT)/flow/top/clock_leaf.tcl
+  set ::split_prefix eco_split
+  set ::split_count 0
+  set slow_leaves {}
   foreach entry $clock_pins {
     lassign $entry pin iterm slew
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name fix_clock_$count
-    insert_buffer -buffer_cell $::env(ECO_FIX_CLOCK_BUFFER) -load_pins [list $pin] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    dict set touched [$net getName] 1
-    utl::info FLW 867 [format "%s for %s (%.1f ps at SS) on %s" $name [get_full_name $pin] $slew [$net getName]]
-    incr count
+    dict set slow_leaves [[$iterm getNet] getName] [format "%s %.1f ps at SS" [get_full_name $pin] $slew]
+  }
+  dict for {name why} $slow_leaves {
+    set drivers [split_leaf $block $name]
+    foreach driver $drivers {
+      dict set touched [[[$driver findITerm Y] getNet] getName] 1
+    }
+    dict set touched $name 1
+    utl::info FLW 867 "Leaf $name split in [llength $drivers] ($why)"
   }
   set small [[ord::get_db] findMaster $::env(ECO_FIX_CLOCK_SMALL)]
   if {$small eq "NULL"} {
@@ -349,19 +313,55 @@ if {$mode eq "func"} {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/fix_congestion.rpt
 
-  # Every other wire goes too; the guides stay. With the old wires kept,
-  # detailed routing read 877 violations after its first pass and 765 after
-  # the second, and stopped twice with DRT-1231 (an SE pin of an untouched
-  # scan flop without an access point, once in the first pass and once in
-  # the third) when it tore up old wires next to those violations.
-  set destroyed 0
+
+  # Nets whose M1 or M2 wires pass over a cell that this stage placed,
+  # moved or resized, judged against the routed layout that the stage
+  # started from, are routed again as well, on their old guides.
+  source $::env(HAKE_ROOT)/flow/top/eco_wires.tcl
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(ECO_FIX_BASE)
+  set base_block [[$base_db getChip] getBlock]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set old [$base_block findInst [$inst getName]]
+    if {$old ne "NULL" && [[$old getMaster] getName] eq [[$inst getMaster] getName]
+        && [$old getLocation] eq [$inst getLocation]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set over [wires_over_cells $block $boxes 100 $touched]
+  foreach name $over {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::info FLW 870 "[llength $boxes] cells placed, moved or resized; [llength $over] other nets with wires over them routed again"
+
+  # Only the changed nets keep guides, so that detailed routing routes them
+  # alone (eco_detail_route.tcl). With every net guided, the router took up
+  # old wires next to its markers and stopped with DRT-1231 (a pin of an
+  # untouched net without an access point).
+  #
+  # The tree's non-default rule (double spacing on the clock nets) goes too.
+  # Read back from the routed database, the router counted the clock wires
+  # that it had itself laid as spacing markers against that rule: on the
+  # routed slice, detailed routing again with no change at all read 205
+  # markers after its first pass, every one on a clock net on M1 or M2, and
+  # stopped with DRT-1231 in its third; with the rule taken off it read
+  # none. Sign-off holds every net to the LEF's spacing.
+  set kept 0
+  set ruled 0
   foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+      $net clearGuides
+      incr kept
     }
   }
-  utl::info FLW 865 "$destroyed wires destroyed, guides kept"
+  utl::info FLW 865 "[dict size $touched] nets to route again, $kept keep their wires, non-default rule taken off $ruled nets"
 }
 
 write_db $::env(ECO_FIX_OUT)

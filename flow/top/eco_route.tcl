@@ -33,73 +33,8 @@ remove_fillers
 # along the longer side of their box, and puts each buffer at the middle of
 # its half. The flow's leaf buffer stood up to 50 um from all of its
 # registers.
-proc leaf_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return ""
-}
-
-# Split of one leaf: the copy of its buffer takes the far half
-proc split_leaf {block name} {
-  set net [$block findNet $name]
-  set driver [leaf_driver $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    utl::warn FLW 975 "Leaf $name has no buffer driver and is not split."
-    return {}
-  }
-  set buffer [$driver getInst]
-  set sinks {}
-  set xs {}
-  set ys {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lassign [$term getAvgXY] found x y
-      lappend sinks [list $term $x $y]
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  # halves along the longer side of the sinks' box, each buffer at the
-  # middle of its own half
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set groups [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
-  if {$half == 0} {
-    set groups [list $sinks]
-  }
-  set drivers [list $buffer]
-  if {[llength $groups] == 2} {
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$::split_count]
-    set copy_net [odb::dbNet_create $block clknet_split_$::split_count]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach sink [lindex $groups 1] {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $copy_net
-    }
-    lappend drivers $copy
-    incr ::split_count
-  }
-  foreach inst $drivers group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      incr sum_x [lindex $sink 1]
-      incr sum_y [lindex $sink 2]
-    }
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group]}]
-    $inst setPlacementStatus PLACED
-  }
-  return $drivers
-}
+set ::split_prefix split
+source $::env(HAKE_ROOT)/flow/top/clock_leaf.tcl
 
 # Leaves whose worst register sees more than 55 ps at SS
 proc slow_leaves {} {
@@ -309,6 +244,7 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(HAKE_ROOT)/flow/top/strips.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing

@@ -225,6 +225,100 @@ foreach clock [lsort [dict keys $clocks]] {
       [expr {max($latest, [lindex $flops end 1]) - min($earliest, [lindex $flops 0 1])}]] ""
 }
 
+# Skew between register groups that exchange data: the mean and the spread
+# of each group's late arrival, and the distance between the means. The
+# slices' flops land at their clk pin's arrival plus the view's tree.
+if {$built && [dict exists $clocks clk]} {
+  set sinks [dict get $clocks clk]
+  set groups {}
+  foreach value $sinks {
+    lassign $value kind late name slew early
+    if {$kind in {free gated}} {
+      set group [expr {[string match u_east.* $name] ? "east strip" : "west region"}]
+      dict lappend groups $group $late
+    } elseif {$kind eq "slice"} {
+      dict lappend groups slices [expr {$early + [dict get $tree min]}] [expr {$late + [dict get $tree max]}]
+    }
+  }
+  # Port registers: those that start or end a path at a data port
+  set port_registers {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk|pclk|scan_clk|rst_n|presetn|test_mode|scan_en)$} [get_full_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1]
+      set side endpoint
+    } else {
+      set paths [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1000]
+      set side startpoint
+    }
+    foreach path $paths {
+      set pin [get_pins -quiet [file dirname [get_full_name [get_property $path $side]]]/CLK]
+      if {$pin ne ""} {
+        dict set port_registers [get_full_name $pin] 1
+      }
+    }
+  }
+  foreach value $sinks {
+    if {[dict exists $port_registers [lindex $value 2]]} {
+      dict lappend groups "port registers" [lindex $value 1]
+    }
+  }
+  lappend lines "Clock clk: register groups that exchange data (ps, late rising edge)" \
+    [format "  %-16s %6s %8s %8s %8s" group count min mean max]
+  set means {}
+  foreach group {"west region" slices "east strip" "port registers"} {
+    if {![dict exists $groups $group]} {
+      continue
+    }
+    set times [lsort -real [dict get $groups $group]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $group $mean
+    lappend lines [format "  %-16s %6d %8.1f %8.1f %8.1f" $group [llength $times] [lindex $times 0] $mean [lindex $times end]]
+  }
+  foreach {from to} {"west region" slices slices "east strip" "west region" "east strip"} {
+    if {[dict exists $means $from] && [dict exists $means $to]} {
+      lappend lines [format "  %s to %s: means %+.1f ps apart" $from $to [expr {[dict get $means $to] - [dict get $means $from]}]]
+    }
+  }
+  lappend lines ""
+}
+
+# Every pin of the clock network: the tree's buffers and clock gates as
+# well as the registers. At TT none may be over the 60 ps that sign-off
+# holds the register clock pins to.
+set network_limit 60.0
+set network {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property [sta::find_pin [$term getName]] slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 948 "No slew for the clock network pin [$term getName]: $slew"
+    }
+    lappend network [list [$term getName] $slew [$net getName]]
+  }
+}
+set network [lsort -real -decreasing -index 1 $network]
+set network_over 0
+foreach entry $network {
+  if {[lindex $entry 1] > $network_limit} {
+    incr network_over
+  }
+}
+lappend lines "Clock network pins (buffers, clock gates and registers): [llength $network], [format %.1f [lindex $network 0 1]] ps at most, $network_over over $network_limit ps" \
+  "  worst:"
+foreach entry [lrange $network 0 9] {
+  lappend lines [format "    %-60s %7.1f  on %s" {*}$entry]
+}
+lappend lines ""
+
 # OpenSTA's own view, which adds uncertainty and pessimism removal. With
 # ideal clocks it would report the unbuffered nets, so it is left out.
 if {$built} {
@@ -240,3 +334,8 @@ set file [open [file join $root runs hake_sf_clock_${stage}_$corner.txt] w]
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]
+
+# The final layout fails at TT with any clock network pin over the limit
+if {$built && $corner eq "typical" && ![regexp {^4_} $stage] && $network_over > 0} {
+  utl::error FLW 949 "$network_over clock network pins over $network_limit ps at TT, worst [lindex $network 0 0] at [format %.1f [lindex $network 0 1]] ps."
+}
