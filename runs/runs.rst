@@ -313,3 +313,25 @@ placement figures use placement parasitics and ideal clocks.
      - 0 (sign-off drc and routing)
      - 19,171 core
      - `Top routing and power grid <hake_sf_route.rst>`_
+   * - slice rebuilt from an empty build folder, whole run
+     - 8c49a3a (slice files), run of 2026-12-24
+     - ``hake_slice``
+     - GDS, views, whole sign-off run PASS (28 passed, outline goal included)
+     - +19.4 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,171 core; 19,775.6 um2 outline
+     - `Top closure with one detailed routing <hake_sf_closure.rst>`_
+   * - top, first build with one detailed routing and one ECO, whole run
+     - bb3ae16, run of 2026-12-24
+     - ``hake_sf``
+     - GDS; whole sign-off run FAIL (28 passed; electrical: one pin at 341.7 ps)
+     - +9.8 (``func`` at SS, sign-off); flat timing +9.8
+     - 0 (setup)
+     - +8.8 (FF, every mode, sign-off); flat +8.8
+     - 0 (791,960 um global)
+     - 0 after the eighth pass of the one routing (24,852 after the first) and the ninth of the ECO's (5,957); sign-off's DRC clean
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top closure with one detailed routing <hake_sf_closure.rst>`_

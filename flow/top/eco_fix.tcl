@@ -23,7 +23,7 @@
 # ECO_FIX_OUT, ECO_FIX_TOUCHED (file of changed nets), ECO_FIX_HOLD_MARGIN
 # (ps), ECO_FIX_SLEW (ps at SS), ECO_FIX_CLOCK_PIN_SLEW (ps at SS),
 # ECO_FIX_CLOCK_SMALL (the buffer with the smallest input), ECO_FIX_STRONG
-# (the strongest buffer).
+# (the strongest buffer), ECO_FIX_STRONG_INVERTER (the strongest inverter).
 
 set mode $::env(ECO_FIX_MODE)
 if {$mode ni {func shift}} {
@@ -138,6 +138,18 @@ if {$mode eq "shift"} {
 
 proc strong_driver {inst master_name why} {
   set old [[$inst getMaster] getName]
+  # An inverter gets the strongest inverter instead (bist_addr[1] at
+  # 341.7 ps at SS behind an INVx4 in the whole run of the first build).
+  if {[regexp {^INVx([0-9]+)_} $old -> drive]} {
+    regexp {^INVx([0-9]+)_} $::env(ECO_FIX_STRONG_INVERTER) -> strongest
+    if {$drive >= $strongest} {
+      utl::info FLW 855 "[$inst getName] is a $old, as strong as $::env(ECO_FIX_STRONG_INVERTER): $why left as it is"
+      return 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster $::env(ECO_FIX_STRONG_INVERTER)]
+    utl::info FLW 857 "[$inst getName] $old to $::env(ECO_FIX_STRONG_INVERTER): $why"
+    return 1
+  }
   if {$old eq $master_name} {
     utl::info FLW 855 "[$inst getName] is already $master_name: $why left as it is"
     return 0
