@@ -67,19 +67,22 @@ top-route-detail:
 # 224 ps on the estimate against the 320 ps limit (the extraction read
 # 1.27 times the estimate on a net across a slice); register and clock gate
 # clock pins 52 ps at SS on the estimate against 60 ps at TT (SS reads about
-# 1.155 times TT on these pins). Two clock delay buffers of the east
-# strip's branch are taken out (port-register skew).
+# 1.155 times TT on these pins); hops of the clock chains from the ports at
+# most 60 um. Clock delay buffers to take out (port-register skew) can be
+# named in TOP_MARGIN_CLOCK_REMOVE; none are by default.
 TOP_MARGIN_FUNC_HOLD ?= 15
 TOP_MARGIN_SHIFT_HOLD ?= 25
 TOP_MARGIN_SLEW ?= 224
 TOP_MARGIN_CLOCK_PIN_SLEW ?= 52
-TOP_MARGIN_CLOCK_REMOVE ?= delaybuf_19_clk delaybuf_3_clk
+TOP_MARGIN_CLOCK_REMOVE ?=
+TOP_MARGIN_CLOCK_HOP ?= 60
 TOP_ROUTE_ARGS = ECO_BASE_DB=$(TOP_RESULTS)/5_1_grt.odb \
 	ECO_SHIFT_DB=$(TOP_ROUTE_RESULTS)/7_1_shift.odb ECO_GRT_DB=$(TOP_ROUTE_RESULTS)/7_3_repair.odb
 TOP_MARGIN_ARGS = ECO_MARGIN_SLEW=$(TOP_MARGIN_SLEW) ECO_MARGIN_CLOCK_PIN_SLEW=$(TOP_MARGIN_CLOCK_PIN_SLEW) \
 	'ECO_MARGIN_CLOCK_REMOVE=$(TOP_MARGIN_CLOCK_REMOVE)' \
-	ECO_MARGIN_CLOCK_BUFFER=BUFx12_ASAP7_75t_R \
-	ECO_MARGIN_CLOCK_SMALL=BUFx4_ASAP7_75t_R ECO_MARGIN_STRONG=BUFx16f_ASAP7_75t_R
+	ECO_MARGIN_CLOCK_HOP=$(TOP_MARGIN_CLOCK_HOP) ECO_MARGIN_CLOCK_BUFFER=BUFx12_ASAP7_75t_R \
+	ECO_MARGIN_CLOCK_SMALL=BUFx4_ASAP7_75t_R ECO_MARGIN_STRONG=BUFx16f_ASAP7_75t_R \
+	ECO_MARGIN_STRONG_INVERTER=INVx13_ASAP7_75t_R
 top-route-repair:
 	$(TOP_ORFS) grt
 	mkdir -p $(TOP_ROUTE_RESULTS)

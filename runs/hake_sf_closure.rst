@@ -188,7 +188,7 @@ The first build: one routing and the ECO
 Built on 2026-12-24 from an empty build folder, step by step with the make
 targets above (``make slice-views``, ``top-netlist``, ``top-place``,
 ``top-cts``, ``top-orfs-grt``, ``top-route-repair``, ``top-route-detail``,
-``top-eco``), on the flow files of the commit that adds this record. Two
+``top-eco``), on the flow files of commit bb3ae16. Two
 scratch trials shared the machine with it, so its times are longer than
 on an idle machine.
 
@@ -285,7 +285,7 @@ comparison on the routed slice (M2 to M5 only) gave ratios of 0.78 to
 1.12 and a median of 1.005. ``set_wire_rc -clock`` has no effect on the
 global-route estimate, only on the placement one. The fitted values are
 committed as ``flow/top/route_rc.tcl`` (generated, with its generator
-named) and sourced by ``layer_rc.tcl`` from the commit after this one;
+named) and sourced by ``layer_rc.tcl`` since the commit that adds the section below;
 the build above used the platform's values.
 
 The ECO on the routed top
@@ -426,3 +426,61 @@ gave the way macro's model an idle check through the testbench's
 package, which these simulations do not compile, and Icarus does not parse
 a package function called as a statement. Both scripts now compile a copy
 of the models with the check taken out.
+
+Clock and hold changes, judged at global route
+----------------------------------------------
+
+The flow of the commit that adds this section changes the clock tree and
+the scan chains, and was run up to its final global routes (flow variant
+``route``) in a second build folder, from the first build's slice:
+
+* The top's chains are stitched by clock net first, then by location
+  (``scan_stitch_chains -by_clock 1``).
+* Each register file's clock copy is fed one stage up the tree
+  (``post_cts.tcl``).
+* The tree stage's and global route's hold margin is 10 ps
+  (``HOLD_SLACK_MARGIN``); the margin sessions add the 15 and 25 ps.
+* The tree builder spaces its trunk buffers at most 60 um apart
+  (``CTS_BUF_DISTANCE``), and no hop of a slice's clock chain is longer
+  than 50 um (``SLICE_CLOCK_HOP``).
+* Each clock mux is held beside its port during global placement.
+* The clock session spreads the buffer chains fed from a clock port
+  evenly along their wire, adding buffers where a hop would exceed 60 um,
+  and splits slow leaves in two instead of giving pins buffers of their
+  own; no clock delay buffer is taken out by name.
+* The global-route estimate takes the fitted layer values (``route_rc.tcl``).
+  This last change was made after the second build's global routes, which
+  therefore used the platform's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First build
+     - Second build
+   * - Hold buffers of the tree stage
+     - 5,970
+     - 1,195
+   * - Setup after the tree's repair, SS (placement estimate)
+     - +0.6 ps
+     - +5.7 ps
+   * - Final global routes, setup at SS / hold at FF (``func``)
+     - -1.8 / 14.2 ps
+     - -18.0 / 15.5 ps
+   * - Final global routes, hold at FF (``shift``)
+     - 25.0 ps
+     - 25.0 ps
+   * - Final global routes, pins over the slew limit at SS
+     - 0
+     - 3
+   * - Register clock pins over 60 ps at TT (estimate)
+     - 3, worst 69.8 ps
+     - 0, worst 43.6 ps
+   * - Clock network pins over 60 ps at TT (estimate)
+     - 218, worst 149.4 ps (``wire21830/A``)
+     - 142, worst 101.7 ps (``wire16279/A``)
+
+The tree builder moved the core clock mux back to about 25 um from the
+clk port in both builds (25.4, 144.5 um against the port's 0, 127.5 um), so
+the hold during global placement did not keep it there; the clock root is
+not beside its port. The second build was not routed in detail.

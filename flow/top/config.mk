@@ -113,7 +113,17 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Buffers of the tree's trunks at most 60 um apart, and no hop of a slice's
+# own clock chain longer than 50 um: with the builder's own spacing, 596
+# pins of the clock network read over 60 ps of slew at TT after the tree.
+export CTS_BUF_DISTANCE = 60
+export SLICE_CLOCK_HOP = 50
+# Hold margin of the repairs after the tree and after global routing. The
+# margins against detailed routing (15 ps in func, 25 ps in shift) are
+# added on the final global routes (flow/top/eco_margin.tcl), so 10 ps
+# serves here. At 20 ps the tree stage's repair put in 5,970 hold buffers,
+# 2,177 of them on scan links that met hold without the margin.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -7,8 +7,8 @@
 #   ECO_MARGIN_MODE=clock (func SDC): the clock delay buffers named in
 #     ECO_MARGIN_CLOCK_REMOVE go (port-register skew); a clock buffer whose
 #     input is over ECO_MARGIN_SLEW at SS gets the buffer with the smallest
-#     input; every clock pin of a register or clock gate over
-#     ECO_MARGIN_CLOCK_PIN_SLEW at SS gets a tree buffer of its own; the
+#     input; a leaf with a clock pin of a register or clock gate over
+#     ECO_MARGIN_CLOCK_PIN_SLEW at SS is split in two; the
 #     driver of every pin over ECO_MARGIN_SLEW gets the strongest buffer.
 #   ECO_MARGIN_MODE=func or shift: hold with that mode's SDC and margin
 #     (in shift, the slices' scan_in pins and the APB side's copies).
@@ -28,6 +28,8 @@ set eco_sdc $::env(HAKE_ROOT)/constraints/hake_sf_[expr {$mode eq "shift" ? "shi
 source $::env(HAKE_ROOT)/flow/top/eco_load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+source $::env(HAKE_ROOT)/flow/top/clock_leaf.tcl
 
 proc margin_report {what} {
   utl::info FLW 1001 [format "%s: %d slew and %d capacitance violations, setup %.1f ps, hold %.1f ps" $what \
@@ -64,11 +66,15 @@ proc legalize {block before} {
 
 proc swap_master {inst master_name why} {
   set old [[$inst getMaster] getName]
+  # an inverter gets the strongest inverter
+  if {[regexp {^INVx[0-9]+_} $old] && [regexp {^BUFx} $master_name]} {
+    set master_name $::env(ECO_MARGIN_STRONG_INVERTER)
+  }
   if {$old eq $master_name} {
     return 0
   }
-  if {![regexp {^BUFx([0-9]+)} $old -> drive]} {
-    utl::info FLW 1002 "[$inst getName] is a $old, not a buffer: $why left as it is"
+  if {![regexp {^(BUF|INV)x([0-9]+)} $old]} {
+    utl::info FLW 1002 "[$inst getName] is a $old, neither a buffer nor an inverter: $why left as it is"
     return 0
   }
   set master [[ord::get_db] findMaster $master_name]
@@ -113,44 +119,108 @@ if {$mode eq "clock"} {
     odb::dbNet_destroy $out_net
   }
 
-  # A clock buffer fed straight from a clock port stands beside the port.
-  # The tree builder put the first delay buffer of the east strip's branch
-  # (delaybuf_17_clk) 208 um from the clk port, so the port's own driver
-  # drove that wire, and its input read 341.6 ps at SS on these routes
-  # against the 320 ps limit.
-  set core [$block getCoreArea]
+  # Chains of clock buffers fed from a clock port, each buffer with one
+  # load, are spread evenly from the port to the chain's load, with more
+  # buffers where a hop would be longer than ECO_MARGIN_CLOCK_HOP um. The
+  # tree builder put the delay buffers of the east strip's branch together
+  # at the far end, 208 um from the clk port, so the port's own driver drove
+  # that wire (341.6 ps at SS on these routes against the 320 ps limit).
+  # Spread along the wire, the chain keeps its stages and about its delay.
+  set clock_buffer [[ord::get_db] findMaster $::env(ECO_MARGIN_CLOCK_BUFFER)]
+  set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$bterm getIoType] ne "INPUT"} {
       continue
     }
     set box [$bterm getBBox]
-    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      set chain {}
+      set term $iterm
+      while {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+        set inst [$term getInst]
+        lappend chain $inst
+        set loads {}
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        if {[llength $loads] != 1} {
+          break
+        }
+        set term [lindex $loads 0]
+      }
+      if {![llength $chain]} {
         continue
       }
-      lassign [$inst getLocation] x y
-      if {abs($x - $port_x) + abs($y - $port_y) < 20 * $dbu} {
+      # the chain's end: its last buffer's loads
+      set sum_x 0
+      set sum_y 0
+      set loads {}
+      foreach load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+          lassign [$load getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set end [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      # only a chain that ends at one place
+      set spread 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set spread [expr {max($spread, abs($x - [lindex $end 0]) + abs($y - [lindex $end 1]))}]
+      }
+      if {$spread > 20 * $dbu} {
         continue
       }
-      set new_x [expr {max([$core xMin] + $dbu, min($port_x, [$core xMax] - [[$inst getMaster] getWidth] - $dbu))}]
-      set new_y [expr {max([$core yMin] + $dbu, min($port_y, [$core yMax] - [[$inst getMaster] getHeight] - $dbu))}]
-      $inst setLocation $new_x $new_y
-      utl::info FLW 1013 [format "%s moved from %.1f %.1f um to beside port %s" [$inst getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$bterm getName]]
+      set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+      set hops [expr {max([llength $chain] + 1, int(ceil($length / ($::env(ECO_MARGIN_CLOCK_HOP) * double($dbu)))))}]
+      if {$length < 2 * $::env(ECO_MARGIN_CLOCK_HOP) * $dbu && [llength $chain] == 1} {
+        continue
+      }
+      # buffers added at the end of the chain, ahead of its loads
+      while {[llength $chain] < $hops - 1} {
+        set name margin_clock_$added
+        set inst [odb::dbInst_create $block $clock_buffer $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $new_net setSigType CLOCK
+        set tail [[[lindex $chain end] findITerm Y] getNet]
+        foreach load $loads {
+          $load disconnect
+          $load connect $new_net
+        }
+        [$inst findITerm A] connect $tail
+        [$inst findITerm Y] connect $new_net
+        lappend chain $inst
+        incr added
+      }
+      set step 1
+      foreach inst $chain {
+        set x [expr {round([lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $step / double($hops))}]
+        set y [expr {round([lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $step / double($hops))}]
+        set x [expr {max([$core xMin] + $dbu, min($x, [$core xMax] - [[$inst getMaster] getWidth] - $dbu))}]
+        set y [expr {max([$core yMin] + $dbu, min($y, [$core yMax] - [[$inst getMaster] getHeight] - $dbu))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr step
+      }
+      utl::info FLW 1013 [format "Chain from port %s: %d buffers over %.1f um in %d hops" [$bterm getName] \
+        [llength $chain] [expr {$length / double($dbu)}] $hops]
     }
   }
+  utl::info FLW 1014 "$added buffers added to clock chains from the ports"
+
   legalize $block $before
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/margin_congestion_clock.rpt
   estimate_parasitics -global_routing
   margin_report "After the clock buffers"
 
-  # Clock nets. The pins of registers and clock gates over their target get
-  # a tree buffer beside them; a clock buffer with a slow input gets the
-  # buffer whose input pin is smallest (0.51 fF against 1.12 fF).
+  # Clock nets. A clock buffer with a slow input gets the buffer whose
+  # input pin is smallest (0.51 fF against 1.12 fF).
   global_route -start_incremental
   set slow_clock_pins {}
   set slow_clock_inputs {}
@@ -173,26 +243,21 @@ if {$mode eq "clock"} {
       lappend slow_clock_inputs [list $pin $iterm $slew]
     }
   }
-  # The buffer goes in through the database: insert_buffer under the
-  # global routes' estimate stopped the session with EST-0104 (inconsistent
-  # parasitics state).
-  set clock_buffer [[ord::get_db] findMaster $::env(ECO_MARGIN_CLOCK_BUFFER)]
-  set count 0
+  # Each leaf with a slow pin is split. A tree buffer of its own at each
+  # slow pin was tried first: on the leaf of u_match.g_entry[21] eight such
+  # buffers added their inputs to a net whose driver stood 35 um from its
+  # registers, and the three registers left on it went from under 52 ps to
+  # 76.3 ps at SS.
+  set ::split_prefix margin_split
+  set ::split_count 0
+  set slow_leaves {}
   foreach entry $slow_clock_pins {
     lassign $entry pin iterm slew
-    set box [$iterm getBBox]
-    set name margin_clock_$count
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 1009 [format "%s for %s (%.1f ps at SS)" $name [get_full_name $pin] $slew]
-    incr count
+    dict set slow_leaves [[$iterm getNet] getName] [get_full_name $pin]
+  }
+  dict for {name pin} $slow_leaves {
+    set drivers [split_leaf $block $name]
+    utl::info FLW 1009 "Leaf $name split in [llength $drivers] ($pin)"
   }
   foreach entry $slow_clock_inputs {
     lassign $entry pin iterm slew

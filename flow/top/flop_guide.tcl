@@ -160,3 +160,30 @@ foreach entry $registers {
 }
 utl::info FLW 940 "Registers held for global placement: [llength $::held_registers],\
   $moved of them moved more than 2 um, [llength $outside] into the east block, $stuck without a free spot."
+
+# Clock roots beside their ports: each clock mux is held next to the port of
+# its functional clock, so that the port's driver sees a net of a few um.
+# Placed freely, u_core_clock_mux stood 40 um from clk, and its input read
+# 126 ps of slew at TT after the tree.
+foreach {mux port} {u_core_clock_mux clk u_apb_clock_mux pclk} {
+  set inst [$block findInst $mux]
+  set bterm [$block findBTerm $port]
+  if {$inst eq "NULL" || $bterm eq "NULL"} {
+    utl::error FLW 951 "No clock mux $mux or port $port."
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set spot [free_spot $x $y [[$inst getMaster] getWidth]]
+  if {$spot eq ""} {
+    utl::error FLW 952 "No free spot for $mux beside $port."
+  }
+  lassign $spot x y
+  if {[dict exists $::row_orient $y]} {
+    $inst setOrient [dict get $::row_orient $y]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::held_registers $inst
+  utl::info FLW 953 [format "%s held beside %s at %.2f %.2f um" $mux $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}

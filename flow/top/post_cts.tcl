@@ -79,9 +79,13 @@ if {[llength $port_buffers] > 0} {
 utl::info FLW 944 "Buffers removed between the clk port and the clock mux: [llength $port_buffers]"
 
 # Each register file gets a copy of the leaf buffer nearest its clock pins,
-# which shares that buffer's input and stands beside the pins, so the macro
-# is clocked with the registers around it and its pins load no leaf. Both
-# clock pins of a macro share the copy when they shared a net.
+# which stands beside the pins, so its pins load no leaf. Both clock pins of
+# a macro share the copy when they shared a net. The copy is fed one stage
+# up the tree, from the input of the leaf's own driver, so the macro is
+# clocked one stage ahead of the registers around it: its Liberty asks 50
+# ps of hold on every input, and with the copy on the leaf's own input
+# the tree stage's hold repair put 561 buffers on the macros' inputs. Setup
+# into the macros kept 186.6 ps at SS in a trial of this change.
 set count 0
 foreach entry $::register_file_clocks {
   lassign $entry name pin_name net_name
@@ -109,10 +113,16 @@ foreach entry $::register_file_clocks {
   if {$nearest eq ""} {
     utl::error FLW 933 "No leaf buffer found for $name/$pin_name."
   }
+  set source [[$nearest findITerm A] getNet]
+  foreach term [$source getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set source [[[$term getInst] findITerm A] getNet]
+    }
+  }
   set driver [odb::dbInst_create $block [$nearest getMaster] clkbuf_register_file_$count]
   set net [odb::dbNet_create $block clknet_register_file_$count]
   $net setSigType CLOCK
-  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+  [$driver findITerm A] connect $source
   [$driver findITerm Y] connect $net
   $pin connect $net
   set copies($key) $net
@@ -220,6 +230,22 @@ foreach entry $::slice_clocks {
     lappend points [list [lindex $beside 0] $channel_y]
   }
   lappend points $beside
+
+  # No hop longer than SLICE_CLOCK_HOP um: a BUFx12 at the end of 94 um
+  # read 94.4 ps of input slew at TT on the global routes.
+  set hops {}
+  set previous [list $root_x $root_y]
+  foreach point $points {
+    set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    set pieces [expr {max(1, int(ceil($length / ($::env(SLICE_CLOCK_HOP) * $dbu))))}]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+      lappend hops [list [expr {round([lindex $previous 0] + ([lindex $point 0] - [lindex $previous 0]) * $piece / double($pieces))}] \
+        [expr {round([lindex $previous 1] + ([lindex $point 1] - [lindex $previous 1]) * $piece / double($pieces))}]]
+    }
+    lappend hops $point
+    set previous $point
+  }
+  set points $hops
   set estimate $root_arrival
   set previous [list $root_x $root_y]
   foreach point $points {
