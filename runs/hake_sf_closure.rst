@@ -345,8 +345,9 @@ Setup +19.4 ps at SS and hold +11.0 ps at FF, as in the slice's runs of
 2026-12-22 and 2026-12-23; IR drop 0.33 % (VSS); the outline goal
 (``die_area_um2`` at most 19,776) passes at 19,775.6 um2.
 
-``signoff run signoff/hake_sf.toml -j 8 --record`` (04:40 to 05:11 UTC,
-``runs/hake_sf_signoff.txt``)::
+``signoff run signoff/hake_sf.toml -j 8 --record`` (04:40 to 05:11 UTC; its
+console was replaced in ``runs/hake_sf_signoff.txt`` by the run after the
+ECO's second run, below)::
 
    fail slew/func/SS: 1 pins over; worst place12041/A 0.3417 ns (at most 0.32)
    SIGNOFF FAIL hake_sf (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
@@ -426,6 +427,36 @@ gave the way macro's model an idle check through the testbench's
 package, which these simulations do not compile, and Icarus does not parse
 a package function called as a statement. Both scripts now compile a copy
 of the models with the check taken out.
+
+The ECO again, with the inverter swap
+-------------------------------------
+
+``make top-eco`` was run again on the same routed layout (flow variant
+``route`` of the first build) with the ECO of commit c946b83, which gives an
+inverter driver the strongest inverter (05:11 to 05:47 UTC, 36 min)::
+
+   [INFO FLW-0857] _34113_ INVx4_ASAP7_75t_R to INVx13_ASAP7_75t_R: bist_addr\[1\], place12041/A 339.1 ps
+   [INFO FLW-0857] _34116_ INVx4_ASAP7_75t_R to INVx13_ASAP7_75t_R: bist_addr\[4\], place12035/A 306.7 ps
+   [INFO FLW-0851] After the slew repair: 0 slew and 0 capacitance violations, setup 9.7 ps, hold 6.5 ps
+   [INFO FLW-0870] 170 cells placed, moved or resized; 484 other nets with wires over them routed again
+   [INFO FLW-0865] 332 nets to route again, 46495 keep their wires, non-default rule taken off 239 nets
+
+Its detailed routing routed 816 nets in 27 min 4 s (markers by pass 5,929;
+389; 180; 14; 8; 8; 0; 714,005 um of wire). The whole run that followed
+(``signoff run signoff/hake_sf.toml -j 8 --record``, 05:49 to 06:20 UTC,
+console in ``runs/hake_sf_signoff.txt``)::
+
+   SIGNOFF PASS hake_sf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +9.9 ps at SS, hold +8.8 ps at FF in every mode, worst slew 315.0 ps
+at SS (``wire23271/A``), register clock pins 42.7 ps at TT, clk port skew
+37.2 ps at TT and 34.5 ps at FF, IR drop 2.46 % (VDD) and 1.89 % (VSS),
+power 349.4 mW; DRC, LVS, gate-level runs, coverage and mutants as in the
+first whole run. The pending row of the slew pin was taken out before
+this run. Flat timing on it closes
+with setup +9.9 ps at SS and hold +8.8 ps at FF, the own checks read 10
+passed and 0 failed, and the clock report fails at TT as before (173
+clock network pins over 60 ps).
 
 Clock and hold changes, judged at global route
 ----------------------------------------------

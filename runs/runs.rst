@@ -335,3 +335,14 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the eighth pass of the one routing (24,852 after the first) and the ninth of the ECO's (5,957); sign-off's DRC clean
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top closure with one detailed routing <hake_sf_closure.rst>`_
+   * - top, first build after the ECO's second run (inverter swap), whole run
+     - bb3ae16 flow, ECO of c946b83, run of 2026-12-24
+     - ``hake_sf``
+     - GDS; whole sign-off run PASS (29 passed)
+     - +9.9 (``func`` at SS, sign-off); flat timing +9.9
+     - 0 (setup)
+     - +8.8 (FF, every mode, sign-off); flat +8.8
+     - 0 (791,960 um global)
+     - 0 after the seventh pass of the ECO's routing (5,929 after the first); sign-off's DRC clean
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Top closure with one detailed routing <hake_sf_closure.rst>`_

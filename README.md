@@ -12,26 +12,28 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_sf_route.png" width="360" alt="Routed top level, hake_sf">
 
-**Not signed off.** The slice partition passes its whole sign-off run
-(`SIGNOFF PASS hake_slice`, 28 passed) on a slice built from an empty
-build folder on 2026-12-24. The top was built on the same day from that
-build folder with the flow of commit bb3ae16, which routes the top in
-detail once and ends with one ECO that routes only the nets it changes
-([runs/hake_sf_closure.rst](runs/hake_sf_closure.rst)). Its whole run is
-`SIGNOFF FAIL hake_sf` with 28 checks passed and one failed: one pin over
-the slew limit (341.7 ps against 320 ps at SS, behind an inverter that the
-ECO did not swap). Setup and hold are met in every mode, and flat timing
-across both levels closes. The figures below come from that build unless a
-row says otherwise. The flow at the head of `main` adds changes to the
-clock tree, the scan chains and the estimate that were run only to the
-global routes so far (same record, section Clock and hold changes).
+**Both levels pass their whole sign-off runs** on a build from an empty
+build folder on 2026-12-24: `SIGNOFF PASS hake_slice` (28 passed) and
+`SIGNOFF PASS hake_sf` (29 passed). The top was built with the flow of
+commit bb3ae16, which routes the top in detail once and ends with one ECO
+that routes only the nets it changes, and its ECO was run a second time
+with the inverter swap of commit c946b83
+([runs/hake_sf_closure.rst](runs/hake_sf_closure.rst)). Setup and hold are
+met in every mode, and flat timing across both levels closes. The design
+is not signed off by the requirements' measure yet: `make signoff` has not
+run as one command, the own clock report fails on clock network pins over
+60 ps, and the margins that the flow aims at are missed (rows below). The
+figures below come from that build unless a row says otherwise. The flow at
+the head of `main` (commit 5031d9c and later) adds changes to the clock
+tree, the scan chains and the estimate that were run only to the global
+routes so far (same record, section Clock and hold changes).
 
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
 [runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
-"Top run" is the top's whole run of 2026-12-24
+"Top run" is the top's whole run of 2026-12-24 after the ECO's second run
 ([runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), "slice run" the
 slice's ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
 
@@ -44,16 +46,16 @@ slice's ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
 | Slice outline | at most 19,776 um2 | 19,775.6 um2 (151.956 x 130.14 um) | slice run, goals |
 | Slice static IR drop | at most 0.5 % | 0.33 % (VSS) | slice run |
 | Paths into or out of a way macro, func, SS | at least 60 ps | at least 93.7 ps | `make check-macro-slack` |
-| Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +9.8 ps (`func`, `bist`) | top run |
+| Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +9.9 ps (`func`, `bist`) | top run |
 | Top hold at FF, every mode | slack at least 0 (flow target +15 ps) | +8.8 ps | top run |
-| Top slew | at most 320 ps | 341.7 ps at `place12041/A`, one pin (fails) | top run |
+| Top slew | at most 320 ps | 315.0 ps at SS (`wire23271/A`); 341.7 ps at `place12041/A` before the ECO swapped inverters | top run |
 | Register clock pins at TT | at most 60 ps | 42.7 ps | top run |
 | Clock network pins at TT (buffers and gates as well) | at most 60 ps | 176.4 ps, 173 pins over | `make top-clock-report` |
-| clk port skew, TT / FF | at most 58.8 ps | 37.2 / 34.4 ps | top run |
+| clk port skew, TT / FF | at most 58.8 ps | 37.2 / 34.5 ps | top run |
 | Top static IR drop | at most 2.5 % | 2.46 % VDD, 1.89 % VSS | top run |
 | Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 68.1 ps (`u_slice_0/cpl_holders[0]`) | `make check-macro-slack` |
-| Flat timing across both levels | closes in all three modes | setup +9.8 ps at SS, hold +8.8 ps at FF | `make flat-timing` |
-| Detailed routings of the top | one, and one ECO | one (1 h 54 min, 14 threads) and the ECO's (810 nets, 30 min) | [runs/hake_sf_closure.rst](runs/hake_sf_closure.rst) |
+| Flat timing across both levels | closes in all three modes | setup +9.9 ps at SS, hold +8.8 ps at FF | `make flat-timing` |
+| Detailed routings of the top | one, and one ECO | one (1 h 54 min, 14 threads) and the ECO's (816 nets, 27 min) | [runs/hake_sf_closure.rst](runs/hake_sf_closure.rst) |
 | Top DRC, LVS, routing, equivalence, crossings, gate-level runs | clean | clean; gate-level runs 24 of 24 | top run |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; slice 30 of 30, 19 of 20 (`hake_slice.sv:307`, [runs/mutants.rst](runs/mutants.rst)) | top run, slice run |
 | Line and branch coverage | 90 % | top 100 % and 99.68 %; slice 100 % and 98.89 % | top run, slice run |
@@ -73,12 +75,11 @@ which now bounds when a victim's snoop leaves; the plan
 freeze at commit 4a9f8b7); the reference model and the self-checking
 testbench (twelve runs); the constraints of both levels by mode; the slice
 to GDS with its views and its whole run (PASS); the top to GDS with one
-detailed routing and one incremental ECO, setup and hold met, flat timing
-closed.
+detailed routing and one incremental ECO, its whole run (PASS), setup and
+hold met, flat timing closed, the own checks (10 of 10).
 
 Open, each a row of [signoff/pending](signoff/pending):
-- The top's one slew pin (`hake_sf:electrical`).
-- The flow's margins against one routing's variation: setup +9.8 ps
+- The flow's margins against one routing's variation: setup +9.9 ps
   against +25 ps, hold +8.8 ps against +15 ps, macro and slice sides
   68.1 ps against 75 ps (`top_margins`).
 - Clock network pins over 60 ps at TT, and the clock mux 25 um from its
