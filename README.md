@@ -90,7 +90,7 @@ Open, each a row of [signoff/pending](signoff/pending):
   (`drt_reroute`, a fault of the tool).
 - The register files' power in the drop analysis (`top_regfile_power`).
 
-Earlier layouts of the top, routed three times each, and their figures
+Earlier layouts of the top, each routed in full two or three times, and their figures
 stay in the older records ([runs/hake_sf_route.rst](runs/hake_sf_route.rst),
 [runs/hake_sf_place.rst](runs/hake_sf_place.rst)).
 
