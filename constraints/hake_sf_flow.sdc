@@ -1,11 +1,10 @@
 # Hake-SF top level, constraints of the implementation flow (ps, fF)
 source $::env(HAKE_ROOT)/constraints/hake_sf_func.sdc
 
-# The flow times the test inputs and the collar select instead of holding them, so that repair
-# buffers scan_en, test_mode and the select like any other net and hold repair sees the shift paths.
-# The sign-off modes hold each of them by case analysis.
+# The flow times the test inputs instead of holding them, so that repair buffers
+# scan_en and test_mode like any other net and hold repair sees the shift paths.
+# The sign-off modes hold them by case analysis.
 unset_case_analysis [get_ports {test_mode scan_en}]
-unset_case_analysis [get_pins u_bist_case_buf/Y]
 set_input_delay {*}$core_clock -max 588 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -min 0 [get_ports {test_mode scan_en}]
 # The test inputs are timed against clk only to have them buffered. At the APB

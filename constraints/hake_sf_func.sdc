@@ -12,8 +12,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # Test inputs are held low in functional use, so the clock muxes pass clk and pclk.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-# Collar select at 0. The slices and the top collars register the select before use, so the paths behind those registers stay timed.
-set_case_analysis 0 [get_pins u_bist_case_buf/Y]
+# The collar select is not held, so the paths from the BIST controller to the
+# registers that take it in the top's collars and in the slices are timed like
+# the other BIST broadcasts, and so are the paths on both sides of the collars'
+# multiplexers.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -7,8 +7,17 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# test_mode selects scan_clk in both clock muxes and scan_en holds every scan flop in shift.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# test_mode selects scan_clk in both clock muxes.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en holds every scan flop on its scan input. It is held at the flops' SE
+# pins, not at the port: held at 1 on a clock gate's SE, it would stop the
+# timer from passing scan_clk through the gate, and the registers behind the
+# gate would have no clock. The gates' SE pins take scan_en as a timed input.
+# The netlist before scan insertion has no scan flops.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -42,7 +51,7 @@ source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival scan_clk]
 
 # Every data port gets half the scan period
-set data_inputs [get_ports {hreq_valid hreq_data[*] dreq_valid dreq_data[*] srsp_valid srsp_data[*] res_credit snp_credit paddr[*] psel penable pwrite pwdata[*] scan_in[*]}]
+set data_inputs [get_ports {hreq_valid hreq_data[*] dreq_valid dreq_data[*] srsp_valid srsp_data[*] res_credit snp_credit paddr[*] psel penable pwrite pwdata[*] scan_in[*] scan_en}]
 set data_outputs [get_ports {hreq_credit dreq_credit srsp_credit res_valid res_data[*] snp_valid snp_data[*] prdata[*] pready pslverr scan_out[*]}]
 set_input_delay {*}$shift_clock -max 5000 $data_inputs
 set_input_delay {*}$shift_clock -min 0 $data_inputs

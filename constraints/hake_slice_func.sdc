@@ -15,9 +15,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Mode
-# Collars select the functional side. bist_en is registered in the slice
-# before it reaches the collars, so the select path stays timed.
-set_case_analysis 0 [get_ports bist_en]
+# bist_en is not held: it is timed like the other BIST broadcast inputs,
+# and the paths on both sides of the collars' multiplexers are timed.
 # No shift in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -15,8 +15,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Mode
-# Every scan flop takes SI and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en holds every scan flop on its scan input. It is held at the flops' SE
+# pins, not at the port: held at 1 on a clock gate's SE, it would stop the
+# timer from passing scan_clk through the gate, and the registers behind the
+# gate would have no clock. The gates' SE pins take scan_en as a timed input.
+# The netlist before scan insertion has no scan flops.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # Boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

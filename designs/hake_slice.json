@@ -39,7 +39,6 @@
       "rtl/hake_apb_regs.sv",
       "rtl/hake_arbiter.sv",
       "rtl/hake_bist_ctrl.sv",
-      "rtl/hake_case_buf.sv",
       "rtl/hake_check_arm.sv",
       "rtl/hake_clock_mux.sv",
       "rtl/hake_core_regs.sv",

@@ -274,9 +274,12 @@ Reset and crossings
 
 Every flip-flop has a synchronous reset or none. ``rst_n`` passes a two-flop
 reset synchronizer in the core domain and ``presetn`` one in the APB domain.
-The synchronized core reset reaches each slice through one more register.
+The synchronized core reset reaches the top's own logic and each slice through
+one more register each, so every part of the core is reset at the same edges.
 Requests from APB to the core are levels held in the APB domain until the core
-acknowledges them through a synchronizer, and status crosses back as held
+acknowledges them through a synchronizer. The acknowledge has no reset and the
+core answers while it is in reset too, refusing every request then and any
+request not yet seen low since its reset ended. Status crosses back as held
 copies qualified by a synchronized toggle.
 
 Scan

@@ -2,7 +2,8 @@
 // Reads are served from a copy of the core's held registers, taken whenever
 // the synchronized toggle from the core changes. Writes that the core decides
 // raise one request level and wait for the core's acknowledge, and complete
-// with pslverr on a reject or once the core is seen in reset.
+// with pslverr on the core's reject. The core answers also while it is in
+// reset, and refuses every request then.
 module hake_apb_regs #(
   parameter int WAYS = hake_pkg::WAYS
 ) (
@@ -186,9 +187,9 @@ module hake_apb_regs #(
         pready <= 1'b1;
         pslverr <= !known;
         prdata <= pwrite ? '0 : read_value;
-      end else if (access && (!core_running || (requesting && ack_seen))) begin
+      end else if (access && requesting && ack_seen) begin
         pready <= 1'b1;
-        pslverr <= !core_running || !request_accept;
+        pslverr <= !request_accept;
         enable_request <= 1'b0;
         start_request <= 1'b0;
         clear_ecc_request <= 1'b0;

@@ -90,9 +90,9 @@ module hake_core_regs #(
     .sync_out(clear_proto_seen)
   );
 
-  // Active state. After a core reset it stays low until the APB domain has
-  // seen it low, so that domain fails every access that waited across the
-  // reset, however short the reset was.
+  // Active state, read by the APB domain as STATUS.core_in_reset. After a
+  // core reset it stays low until the APB domain has seen it low, so that a
+  // reset of any length is seen there.
   logic active_echo;
 
   hake_sync u_active_sync (
@@ -110,8 +110,12 @@ module hake_core_regs #(
     end
   end
 
-  // Request decision. A request is taken only if it was seen low while the
-  // block was active, since the APB domain may fail any older one.
+  // Request decision. The acknowledge runs through a core reset, so that
+  // every access that waits on the core is answered by the core, also while
+  // the core is in reset. A request is refused while the core is in reset,
+  // and after it until the request has been seen low once, since a level
+  // raised before or during the reset belongs to an access that the reset
+  // ended.
   logic request_seen;
   logic request_stale;
   logic request_new;
@@ -120,21 +124,20 @@ module hake_core_regs #(
 
   assign request_seen = enable_seen || start_seen || clear_ecc_seen || clear_proto_seen;
   assign request_new = request_seen && !request_ack;
-  assign request_allowed = !request_stale && !(start_seen && enabled) && !((start_seen || enable_seen) && bist_busy);
+  assign request_allowed = rst_n && !request_stale && !(start_seen && enabled) && !((start_seen || enable_seen) && bist_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_stale <= 1'b1;
-    end else if (core_active && !request_seen) begin
+    end else if (!request_seen) begin
       request_stale <= 1'b0;
     end
   end
 
+  // No reset: at power-up the acknowledge falls once the APB domain's reset
+  // has cleared the request levels.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_ack <= 1'b0;
-      request_accept <= 1'b0;
-    end else if (request_new) begin
+    if (request_new) begin
       request_ack <= 1'b1;
       request_accept <= request_allowed;
     end else if (!request_seen) begin

@@ -79,8 +79,18 @@ module hake_sf #(
     .sync_rst_n(apb_rst_n)
   );
 
-  // One reset register per slice, placed at the slice's west edge. The
-  // registers are kept, because synthesis would merge the four into one.
+  // The synchronized core reset reaches the top's own logic and each slice
+  // through one register each, so that every part of the core is reset at
+  // the same edges, even when rst_n is low at a single edge. The slices'
+  // registers are placed at their west edges. All five are kept, because
+  // synthesis would merge them into one.
+  logic top_rst_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    top_rst_n <= core_rst_n;
+  end
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
@@ -109,7 +119,7 @@ module hake_sf #(
 
   hake_west_port u_west (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .hreq_valid(hreq_valid),
     .hreq_data(hreq_data),
     .hreq_credit(hreq_credit),
@@ -146,7 +156,7 @@ module hake_sf #(
 
   hake_request_queue u_hreq_queue (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .push_valid(request_valid[0]),
     .push_data(request_data[0]),
     .stage_m_index(stage_m_index[0]),
@@ -173,7 +183,7 @@ module hake_sf #(
 
   hake_request_queue u_dreq_queue (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .push_valid(request_valid[1]),
     .push_data(request_data[1]),
     .stage_m_index(stage_m_index[1]),
@@ -242,7 +252,7 @@ module hake_sf #(
 
   hake_match_table u_match (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .scan_en(scan_en),
     .stage_m_index(stage_m_index),
     .stage_m_conflict(stage_m_conflict),
@@ -293,7 +303,7 @@ module hake_sf #(
 
   hake_arbiter u_arbiter (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .stage_m_index(stage_m_index),
     .stage_i_valid(stage_i_valid),
     .stage_i_blocked(stage_i_blocked),
@@ -329,7 +339,7 @@ module hake_sf #(
 
   hake_snoop_builder u_snoop (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .scan_en(scan_en),
     .victim_valid(victim_valid),
     .victim_mid(victim_mid),
@@ -534,7 +544,7 @@ module hake_sf #(
 
   hake_east_strip u_east (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .scan_en(scan_en),
     .cpl_next(cpl_next),
     .cpl_next_victim(cpl_next_victim),
@@ -558,7 +568,7 @@ module hake_sf #(
   // BIST controller
   hake_bist_ctrl u_bist (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .start(bist_start),
     .init_done(init_done_relay),
     .bist_sel(bist_sel),
@@ -573,11 +583,7 @@ module hake_sf #(
     .cycles(bist_cycles)
   );
 
-  // Anchor of the collar-select case analysis
-  hake_case_buf u_bist_case_buf (
-    .in(bist_sel),
-    .out(collar_select)
-  );
+  assign collar_select = bist_sel;
 
   // Registers, core side
   logic core_active;
@@ -601,7 +607,7 @@ module hake_sf #(
     .WAYS(WAYS)
   ) u_core_regs (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .core_active(core_active),
     .core_active_seen(core_active_seen),
     .enable_request(enable_request),

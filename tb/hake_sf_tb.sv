@@ -117,9 +117,21 @@ module hake_sf_tb;
     .scan_out(scan_out)
   );
 
+  // The bench's models take the core's reset as the block does: the core's
+  // reset acts three rising edges of clk after rst_n is first seen low, so
+  // results, snoops and credits launched before it can still leave at those
+  // edges. The models treat the edge at which rst_n is first seen low and the
+  // three after it as reset, as well as every edge at which rst_n is low.
+  logic [3:0] low_edges = '0;
+  logic bench_rst_n;
+
+  always @(posedge clk) low_edges <= {low_edges[2:0], !rst_n};
+
+  assign bench_rst_n = rst_n && !(low_edges[0] && !low_edges[1]) && !(low_edges[1] && !low_edges[2]) && !(low_edges[2] && !low_edges[3]);
+
   hake_tb_home_agent u_home (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bench_rst_n),
     .hreq_valid(hreq_valid),
     .hreq_data(hreq_data),
     .hreq_credit(hreq_credit),
@@ -133,7 +145,7 @@ module hake_sf_tb;
 
   hake_tb_port_logic u_port (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bench_rst_n),
     .res_valid(res_valid),
     .res_data(res_data),
     .res_credit(res_credit),
@@ -156,11 +168,11 @@ module hake_sf_tb;
   );
 
   // Credit rules of every channel
-  hake_tb_credit_rule #(.CHANNEL("hreq"), .MAXIMUM(64)) u_hreq_rule (.clk(clk), .rst_n(rst_n), .credit(hreq_credit), .valid(hreq_valid));
-  hake_tb_credit_rule #(.CHANNEL("dreq"), .MAXIMUM(64)) u_dreq_rule (.clk(clk), .rst_n(rst_n), .credit(dreq_credit), .valid(dreq_valid));
-  hake_tb_credit_rule #(.CHANNEL("srsp"), .MAXIMUM(4)) u_srsp_rule (.clk(clk), .rst_n(rst_n), .credit(srsp_credit), .valid(srsp_valid));
-  hake_tb_credit_rule #(.CHANNEL("res"), .MAXIMUM(31)) u_res_rule (.clk(clk), .rst_n(rst_n), .credit(res_credit), .valid(res_valid));
-  hake_tb_credit_rule #(.CHANNEL("snp"), .MAXIMUM(31)) u_snp_rule (.clk(clk), .rst_n(rst_n), .credit(snp_credit), .valid(snp_valid));
+  hake_tb_credit_rule #(.CHANNEL("hreq"), .MAXIMUM(64)) u_hreq_rule (.clk(clk), .rst_n(bench_rst_n), .credit(hreq_credit), .valid(hreq_valid));
+  hake_tb_credit_rule #(.CHANNEL("dreq"), .MAXIMUM(64)) u_dreq_rule (.clk(clk), .rst_n(bench_rst_n), .credit(dreq_credit), .valid(dreq_valid));
+  hake_tb_credit_rule #(.CHANNEL("srsp"), .MAXIMUM(4)) u_srsp_rule (.clk(clk), .rst_n(bench_rst_n), .credit(srsp_credit), .valid(srsp_valid));
+  hake_tb_credit_rule #(.CHANNEL("res"), .MAXIMUM(31)) u_res_rule (.clk(clk), .rst_n(bench_rst_n), .credit(res_credit), .valid(res_valid));
+  hake_tb_credit_rule #(.CHANNEL("snp"), .MAXIMUM(31)) u_snp_rule (.clk(clk), .rst_n(bench_rst_n), .credit(snp_credit), .valid(snp_valid));
 
   // Core outputs stay quiet in reset, once the synchronizer has acted
   int reset_edges = 0;
@@ -403,6 +415,36 @@ module hake_sf_tb;
   task automatic core_reset_end();
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // rst_n low at exactly one rising edge of clk: it falls 150 ps before the
+  // edge and rises 150 ps after it
+  task automatic core_reset_one_edge();
+    @(posedge clk);
+    #(period_ns - 0.15);
+    rst_n = 1'b0;
+    traffic_on = 1'b0;
+    core_reset();
+    u_home.credits_allowed = 1'b0;
+    u_home.reset_marks();
+    u_port.reset_marks();
+    @(posedge clk);
+    #0.15;
+    rst_n = 1'b1;
+  endtask
+
+  // Enables the block with a write that may start in the first cycles after a
+  // core reset, and waits for every west credit
+  task automatic enable_after_reset(string name);
+    int waited;
+    u_home.credits_allowed = 1'b1;
+    reg_write(ADDR_CTRL, 32'd1, 1'b0, name);
+    waited = 0;
+    while (waited < 600 && !(u_home.host_credits == 64 && u_home.device_credits == 64 && u_home.response_credits == 4)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 600) fail($sformatf("west credits after %s: host %0d device %0d response %0d, expected 64, 64 and 4", name, u_home.host_credits, u_home.device_credits, u_home.response_credits));
   endtask
 
   task automatic enable_block(bit wait_full);
@@ -1234,6 +1276,141 @@ module hake_sf_tb;
     wait_cycles(500);
     traffic_on = 1'b0;
     wait_drained(3000, "traffic after the reset");
+
+    // rst_n low at one rising edge of clk in mid-traffic, four times, with the
+    // block enabled again by a write whose setup phase starts at the first or
+    // second rising edge of pclk after rst_n rises: nothing taken before the
+    // reset leaves after it, every credit count starts again from its reset
+    // value, the write is carried out, and the traffic after it drains
+    for (int turn = 0; turn < 4; turn++) begin
+      traffic_profile = TRAFFIC_STRESS;
+      traffic_on = 1'b1;
+      wait_cycles(300 + random_below(60));
+      core_reset_one_edge();
+      if (turn % 2 == 1) @(posedge pclk);
+      enable_after_reset("CTRL.enable just after a one-edge core reset");
+      traffic_on = 1'b1;
+      wait_cycles(400);
+      traffic_on = 1'b0;
+      wait_drained(3000, "traffic after a one-edge core reset");
+    end
+
+    // rst_n low at one rising edge of clk while BIST runs: BIST stops, its
+    // results are cleared, and BIST started again passes
+    core_reset_begin();
+    wait_cycles(20);
+    core_reset_end();
+    wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+    wait_status(STATUS_INIT_DONE, 1'b1, 100, "init_done");
+    reg_write(ADDR_BIST_CTRL, 32'd1, 1'b0, "BIST_CTRL.start");
+    wait_cycles(700 + random_below(200));
+    core_reset_one_edge();
+    wait_cycles(120);
+    expect_reg(ADDR_STATUS, (32'd1 << STATUS_ENABLED) | (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE), 32'd0,
+               "STATUS enabled, bist_busy and bist_done after a one-edge core reset during BIST");
+    wait_status(STATUS_INIT_DONE, 1'b1, 100, "init_done");
+    begin
+      logic [31:0] bist_status;
+      int bist_cycles;
+      run_bist(bist_status, bist_cycles);
+      if (!bist_status[STATUS_BIST_PASS]) fail($sformatf("BIST after a one-edge core reset during BIST: STATUS %h, expected bist_pass", bist_status));
+    end
+    enable_block(1'b1);
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(3000, "traffic after a one-edge core reset during BIST");
+
+    // Control writes around the end of a core reset of 2 to 30 clk cycles
+    // (shorter than the time the APB side takes to see the core's reset and
+    // the core to see that echo) or of 60 to 100. In the first 12 turns the
+    // setup phase is sampled at the first or second rising edge of pclk after
+    // rst_n rises: each write is carried out. In the last 6 the access phase
+    // is sampled 5 to 15 ns before rst_n rises: each completes with pslverr 1
+    // and has no effect. CTRL.enable, BIST_CTRL.start and the clearing writes
+    // of PROTO_ERR and ECC_LOG take turns.
+    for (int turn = 0; turn < 18; turn++) begin
+      int length;
+      real rise;
+      int periods;
+      int start_edge;
+      bit refused;
+      logic [11:0] address;
+      string name;
+      logic [31:0] unused;
+      bit error;
+      bit completed;
+      refused = turn >= 12;
+      // A refused write's request rises in the reset, at least 8 ns after
+      // rst_n falls, so its short resets are 20 to 30 cycles
+      if (turn % 3 == 2) length = 60 + random_below(41);
+      else if (refused) length = 20 + random_below(11);
+      else length = 2 + random_below(19);
+      case (turn % 4)
+        0: begin address = ADDR_CTRL; name = "CTRL.enable"; end
+        1: begin address = ADDR_BIST_CTRL; name = "BIST_CTRL.start"; end
+        2: begin address = ADDR_PROTO_ERR; name = "PROTO_ERR clear"; end
+        default: begin address = ADDR_ECC_LOG; name = "ECC_LOG clear"; end
+      endcase
+      // rst_n rises a random time after a falling edge of pclk, at which the
+      // master drives. The setup phase is sampled 5 ns after the falling edge
+      // at which the access starts.
+      @(negedge pclk);
+      rise = 0.2 + 9.6 * real'(random_below(1000)) / 1000.0;
+      periods = int'(length * period_ns / 10.0) + 2;
+      if (refused) start_edge = periods - 2;
+      else if (rise < 5.0) start_edge = periods + (turn % 2);
+      else start_edge = periods + 1 + (turn % 2);
+      u_home.credits_allowed = 1'b0;
+      fork
+        begin
+          #(periods * 10.0 + rise - length * period_ns);
+          rst_n = 1'b0;
+          traffic_on = 1'b0;
+          core_reset();
+          u_home.reset_marks();
+          u_port.reset_marks();
+          #(length * period_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (start_edge) @(negedge pclk);
+          if (address == ADDR_CTRL && !refused) u_home.credits_allowed = 1'b1;
+          u_apb.access(1'b1, address, 32'd1, 1'b1, 1'b0, unused, error, completed);
+        end
+      join
+      if (!completed) finish_run($sformatf("%s around the end of a %0d-cycle core reset never completed", name, length));
+      $display("%s, setup phase %0d pclk edges after a falling edge %0.1f ns before rst_n rose from a %0d-cycle reset: pslverr %0d",
+               name, start_edge - periods, rise, length, error);
+      if (error != refused) fail($sformatf("%s with its setup phase %0d pclk edges after a falling edge %0.1f ns before rst_n rose from a %0d-cycle reset: pslverr %0d, expected %0d",
+                                           name, start_edge - periods, rise, length, error, refused));
+      wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+      wait_cycles(40);
+      if (address == ADDR_CTRL) begin
+        if (refused) begin
+          expect_reg(ADDR_STATUS, 32'd1 << STATUS_ENABLED, 32'd0, "STATUS.enabled after a refused CTRL.enable");
+        end else begin
+          wait_status(STATUS_ENABLED, 1'b1, 20, "enabled after CTRL.enable");
+          wait_status(STATUS_INIT_DONE, 1'b1, 100, "init_done");
+          wait_cycles(300);
+          if (u_home.host_credits != 64) fail($sformatf("%0d host credits after CTRL.enable just after a core reset, expected 64", u_home.host_credits));
+        end
+      end else if (address == ADDR_BIST_CTRL) begin
+        if (refused) begin
+          expect_reg(ADDR_STATUS, (32'd1 << STATUS_BIST_BUSY) | (32'd1 << STATUS_BIST_DONE), 32'd0, "STATUS BIST bits after a refused BIST_CTRL.start");
+        end else begin
+          logic [31:0] status;
+          reg_read(ADDR_STATUS, status, 1'b0, "STATUS");
+          if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE]) fail($sformatf("STATUS %h after BIST_CTRL.start just after a core reset, expected BIST to run", status));
+        end
+      end
+    end
+    traffic_on = 1'b0;
+    core_reset_begin();
+    wait_cycles(20);
+    core_reset_end();
+    wait_status(STATUS_CORE_IN_RESET, 1'b0, 40, "core_in_reset");
+    enable_block(1'b1);
 
     // An APB write waiting on the core while rst_n falls, stepped across pclk phases and
     // across the time the core takes to answer: CTRL.enable with the block enabled,

@@ -1,16 +1,4 @@
 // Top-only wrappers mapped to named kit cells
-module hake_case_buf (
-  input  in,
-  output out
-);
-
-  (* keep *) BUFx4_ASAP7_75t_R _TECHMAP_REPLACE_ (
-    .A(in),
-    .Y(out)
-  );
-
-endmodule
-
 module hake_clock_mux (
   input  func_clk,
   input  test_clk,

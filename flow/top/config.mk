@@ -64,7 +64,6 @@ CORE_SIZE := $(shell echo $(SLICE_SIZE) | awk '{w = $(WEST_REGION_WIDTH) + 2 * $
   h = 2 * $$2 + $(CHANNEL_LIMIT); printf "%.3f %.3f", 0.054 * int(w / 0.054 + 0.999), 0.27 * int(h / 0.27 + 0.999)}')
 export CORE_AREA = $(shell echo $(CORE_SIZE) | awk '{m = $(CORE_MARGIN); printf "%.3f %.3f %.3f %.3f", m, m, m + $$1, m + $$2}')
 export DIE_AREA = $(shell echo $(CORE_SIZE) | awk '{m = $(CORE_MARGIN); printf "0 0 %.3f %.3f", $$1 + 2 * m, $$2 + 2 * m}')
-export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/pre_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -2,10 +2,7 @@
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-# global_connect passes over dont-touch cells, so the collar-select buffer is released while it runs
-unset_dont_touch [get_cells u_bist_case_buf]
 global_connect
-set_dont_touch [get_cells u_bist_case_buf]
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells of the west region, channels and east strip

@@ -1,7 +1,7 @@
 # Wrapper mapping ahead of synthesis
 
 # slang names each wrapper instance's module apart, so give them back one name for the map
-foreach wrapper {hake_case_buf hake_clock_mux} {
+foreach wrapper {hake_clock_mux} {
   foreach module [tee -q -s result.string select -list-mod "${wrapper}\$*"] {
     chtype -map $module $wrapper
   }
