@@ -15,10 +15,10 @@ ci:
 	test $$failed -eq 0
 
 ci-bench-slice:
-	signoff run signoff/hake_slice.toml --only lock,design,bench
+	signoff run signoff/hake_slice.toml --only lock,design,bench,coverage,mutants
 
 ci-bench-top:
-	signoff run signoff/hake_sf.toml --only lock,design,bench,mutants
+	signoff run signoff/hake_sf.toml --only lock,design,bench,coverage,mutants
 
 ci-place-slice:
 	bash scripts/ci_place_slice.sh
