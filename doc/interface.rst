@@ -43,6 +43,8 @@ Clocks and resets
      - scan chains (12 of the top on bits 11:0, then 4 of each slice,
        slice ``s`` on bits ``12+4s`` to ``15+4s``)
 
+``pclk`` may stop between APB accesses while the core runs on.
+
 All functional inputs are sampled and all functional outputs are driven by
 flip-flops on the rising edge of their own clock. While a valid signal is low
 its data bus is 0 (``res_data``, ``snp_data``), and ``prdata`` is 0 except in
@@ -414,7 +416,7 @@ is the mix of the ``FIGURE requests_per_cycle`` run.
    * - Host requests (``hreq``)
      - 25 %: ``LOOKUP`` 15, ``LOOKUP_INV`` 10
    * - Addresses
-     - uniform over 16,384 lines, twice the filter's capacity
+     - uniform over 16,384 consecutive lines, 16 in every set against 12 ways
    * - Snoop response latency
      - 16 cycles from the snoop or result to its response
    * - East credits
@@ -424,8 +426,10 @@ Where requests meet
 -------------------
 
 Requests are issued one per cycle, in order within each queue. When both queue
-heads can issue in one cycle, the two queues take turns, starting with the host
-queue after reset. Across the two queues the order is otherwise free.
+heads can issue in one cycle, the queue that holds the turn issues and the turn
+passes to the other; a queue that issues alone leaves the turn where it is. The
+host queue holds the turn after reset. Across the two queues the order is
+otherwise free.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +444,9 @@ queue after reset. Across the two queues the order is otherwise free.
      - executed in turn order (free from the senders' view)
    * - A request to a line blocked by outstanding snoop responses
      - waits at its queue head, the other queue continues
+   * - A request whose slice, set and tag bits 11:0 equal those of a line
+       waiting for responses
+     - waits at its queue head as if blocked
    * - Several slices completing in one cycle
      - all their results queued in that cycle, lowest slice first (the slot
        rule and the slice credits allow at most three at once)
@@ -521,15 +528,20 @@ Control requests (``CTRL.enable``, ``BIST_CTRL.start``, the clear of
 until the core has answered. A write of ``BIST_CTRL.start`` completes with
 ``pslverr`` 1, and starts nothing, while the block is enabled or BIST is
 running. A write of ``CTRL.enable`` completes with ``pslverr`` 1 while BIST is
-running. Status and logs are copies held in the APB domain, which follow the
+running. A write with bit 0 clear to ``CTRL`` or ``BIST_CTRL`` completes with
+``pslverr`` 0 and does nothing, also while BIST runs or the block is enabled. A
+write to a read-only register, and a read of ``BIST_CTRL``, which reads 0,
+complete with ``pslverr`` 0 and have no effect. Status and logs are copies held in the APB domain, which follow the
 core within 10 ``pclk`` cycles.
 
 BIST
 ----
 
 BIST is started over APB after a core reset and before the block is enabled.
-It runs March C- on all 35 macros at once at the core clock, then runs the
-initialization sweep, which clears the filter. ``STATUS.bist_done`` then rises,
+``STATUS.bist_done`` falls when BIST starts. BIST runs March C- on all 51
+macros at once (the 48 way macros and the top's three register files) at the
+core clock, then runs the initialization sweep, which clears the filter.
+``STATUS.bist_done`` then rises,
 ``BIST_FAIL_*`` name each failing macro, and ``BIST_CYCLES`` gives the time
 taken, which is under 6,000 cycles. Software then enables the block.
 
@@ -541,22 +553,34 @@ Resets of one domain
 
    * - Reset
      - Effect
-   * - ``rst_n`` low
+   * - ``rst_n`` low at one rising edge of ``clk`` or more
      - The core, every slice and the east and west port logic are reset
-       together. Queues, the match table, credits, the enabled state, the BIST
-       results and the ECC log are cleared. Results and snoops stop. After
-       ``rst_n`` rises each slice sweeps its 256 sets to invalid, and west
-       credits return once the block is enabled again.
+       together. Queues, the match table, credits, the enabled state,
+       ``PROTO_ERR``, the ECC log and the BIST results (``STATUS.bist_done``
+       and ``bist_pass``, ``BIST_FAIL_*``, ``BIST_CYCLES``) are cleared. The
+       reset acts three rising edges of ``clk`` after each edge at which
+       ``rst_n`` is seen low: results, snoops and west credits can still leave
+       at the three edges after the first such edge, none leave after them,
+       and nothing taken before the reset leaves after it. After ``rst_n``
+       rises each slice sweeps its 256 sets to invalid, and west credits return
+       once the block is enabled again.
    * - ``presetn`` low
      - Only the APB domain is reset: ``pready`` is low, and ``prdata`` and
        ``pslverr`` are 0. The core keeps its traffic and its enabled state. An
        access started while ``presetn`` is low or in the first cycles after it
        rises waits until the APB logic is out of reset and then completes
-       normally.
-   * - ``rst_n`` low during an APB access that waits on the core
-     - The access completes with ``pslverr`` 1 once the APB side sees the
-       core's reset. ``STATUS.core_in_reset`` reads 1 while the core is in
-       reset.
+       normally. An access in progress when ``presetn`` falls is abandoned; a
+       control write in it may have acted.
+   * - ``rst_n`` low during a control access that waits on the core
+     - A control access waits on the core from the rising edge of ``pclk``
+       that samples its access phase until it completes, and the core answers
+       it also while the core is in reset. If ``rst_n`` is seen low at a rising
+       edge of ``clk`` in that time, or at either of the two edges before it,
+       the access completes with ``pslverr`` 1 and has no effect, without
+       waiting for the reset to end; but an access that the core accepted
+       before its reset acted completes with ``pslverr`` 0, and the reset then
+       clears its effect. ``STATUS.core_in_reset`` reads 1 while the core is
+       in reset and until the APB side has seen it leave reset.
 
 No port accepts a transfer while the logic behind it is in reset, and no
 credit is returned then.

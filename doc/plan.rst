@@ -256,7 +256,7 @@ BIST
 
 The BIST controller at the top runs March C- (up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0, down r0), 10 operations per word, with one operation
-per cycle on all 35 macros at once. The address counter covers 256 words. A
+per cycle on all 51 macros at once (48 way macros and three register files). The address counter covers 256 words. A
 queue macro takes part only for addresses below 64 and the payload below 32,
 so each of their words sees every March element once and in order. The
 operation, address and pattern are broadcast through a register at each
