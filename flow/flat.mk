@@ -51,7 +51,7 @@ $(FLAT_SESSIONS): flat-session-%:
 
 # The script on a bad input: the slice's SPEF with 20 nets cut out must fail
 # the slice's own session for its nets without parasitics
-.PHONY: flat-timing-fails
+.PHONY: flat-timing-fails flat-timing-clock-fails
 flat-timing-fails:
 	mkdir -p $(FLAT_WORK)-fails
 	awk '/^\*D_NET/ { cut = (++nets <= 20) } /^\*END/ { if (cut) { cut = 0; next } } !cut' \
@@ -61,3 +61,17 @@ flat-timing-fails:
 	  -out $(FLAT_WORK)-fails/slice.dict > $(FLAT_WORK)-fails/slice.log 2>&1
 	tail -1 $(FLAT_WORK)-fails/slice.log
 	grep -q "^flat_timing: FAIL, .*without parasitics" $(FLAT_WORK)-fails/slice.log
+
+# And the slice's shift SDC with scan_en held at the port, as it was before,
+# must fail the slice's own shift session for the registers behind its clock
+# gates, which then have no clock
+flat-timing-clock-fails:
+	mkdir -p $(FLAT_WORK)-fails
+	sed -e '/^set scan_flops /,/^}$$/d' -e 's/^# scan_en holds every scan flop on its scan input.*/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/hake_slice_shift.sdc > $(FLAT_WORK)-fails/port_case_shift.sdc
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(FLAT_WORK)-fails/port_case_shift.sdc
+	! scripts/flat_timing.tcl -view slice -mode shift -corner fast -slice_netlist $(FLAT_SLICE_NETLIST) \
+	  -slice_spef $(FLAT_SLICE_SPEF) -max_unannotated $(FLAT_MAX_UNANNOTATED) -sdc $(FLAT_WORK)-fails/port_case_shift.sdc \
+	  -out $(FLAT_WORK)-fails/slice_clock.dict > $(FLAT_WORK)-fails/slice_clock.log 2>&1
+	tail -1 $(FLAT_WORK)-fails/slice_clock.log
+	grep -q "^flat_timing: FAIL, .* clock pins have no clock" $(FLAT_WORK)-fails/slice_clock.log

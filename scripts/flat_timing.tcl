@@ -109,8 +109,9 @@ if {[lindex $arguments 0] eq "-collect"} {
     "and in sta the macros' clock pins too." ""
 
   # Totals
-  lappend lines "Totals (ps): worst and total negative slack, endpoints with negative slack" \
-    [format "  %-6s %-6s %-5s %9s %11s %6s %9s %11s %6s %7s" view mode corner "setup WNS" "setup TNS" fail "hold WNS" "hold TNS" fail "run (s)"]
+  lappend lines "Totals (ps): worst and total negative slack, endpoints with negative slack;" \
+    "register and macro clock pins in the view, and those that a clock of the mode reaches" \
+    [format "  %-6s %-6s %-5s %9s %11s %6s %9s %11s %6s %7s %8s %8s" view mode corner "setup WNS" "setup TNS" fail "hold WNS" "hold TNS" fail "run (s)" "clock pins" clocked]
   foreach view $views {
     foreach mode $modes {
       foreach corner $corners {
@@ -121,7 +122,9 @@ if {[lindex $arguments 0] eq "-collect"} {
           }
         }
         lappend row [value $view $mode $corner seconds]
-        lappend lines [format "  %-6s %-6s %-5s %9s %11s %6s %9s %11s %6s %7s" {*}$row]
+        lappend row [value $view $mode $corner clock_pins]
+        lappend row [value $view $mode $corner clocked]
+        lappend lines [format "  %-6s %-6s %-5s %9s %11s %6s %9s %11s %6s %7s %8s %8s" {*}$row]
       }
     }
   }
@@ -226,7 +229,7 @@ if {[lindex $arguments 0] eq "-collect"} {
 
 # One session: options
 set options [dict create -view "" -mode "" -corner "" -out "" -top_netlist "" -top_spef "" \
-  -slice_netlist "" -slice_spef "" -slice_lib "" -max_unannotated 5 -vt {RVT LVT}]
+  -slice_netlist "" -slice_spef "" -slice_lib "" -max_unannotated 5 -vt {RVT LVT} -sdc ""]
 foreach {option value} $arguments {
   if {![dict exists $options $option]} {
     puts "flat_timing: unknown option '$option'"
@@ -302,6 +305,10 @@ foreach option [dict get $needed $view] {
 }
 set design [expr {$view eq "slice" ? "hake_slice" : "hake_sf"}]
 set sdc $root/constraints/${design}_$mode.sdc
+# Another SDC of the mode, for the script's own test on a bad input
+if {[dict get $options -sdc] ne ""} {
+  set sdc [dict get $options -sdc]
+}
 if {![file isfile $sdc]} {
   fail "no SDC $sdc"
 }
@@ -406,6 +413,26 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   lappend references {*}[split $key ,]
 }
 dict set result references $references
+
+# Clock pins of registers and macros, and those that a clock of the mode
+# reaches: a pin behind a clock gate that case analysis holds has no arrival.
+# Every one must be reached.
+set clock_pins [all_registers -clock_pins]
+set clocked 0
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    incr clocked
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+dict set result clock_pins [llength $clock_pins]
+dict set result clocked $clocked
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] of [llength $clock_pins] clock pins have no clock, first: [lindex $unclocked 0]"
+}
 
 # Totals and worst slack by endpoint location
 foreach {check min_max} {setup max hold min} {
