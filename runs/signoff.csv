@@ -28,11 +28,11 @@ hake_slice,cell_area_um2,1995.78
 hake_slice,core_area_um2,19170.9
 hake_slice,die_area_um2,19775.6
 hake_slice,excepted_endpoints,0
-hake_slice,exceptions,5
+hake_slice,exceptions,3
 hake_slice,hold_slack_ns,0.011012
 hake_slice,period_ns,1.176
 hake_slice,power_mw,80.6403
 hake_slice,setup_slack_ns,0.019403
 hake_slice,synth_cells,11945
-hake_slice,timed_endpoints,12335
+hake_slice,timed_endpoints,12356
 hake_slice,wire_length_um,166443

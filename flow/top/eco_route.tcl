@@ -164,6 +164,37 @@ proc clock_input {inst} {
 }
 
 eco_edit_start
+
+# The core reset's register (top_rst_n) drives the reset of every top
+# register and, through the match entries' gate enables, the enable pins of
+# their clock gates, which the tree clocks about 250 ps before the
+# registers. On the global routes of the commit that adds this step, with
+# the register clocked at a leaf like any other, that gate check missed
+# setup by 63 ps at SS (a reset tree of 800 ps from the die's west edge).
+# Its clock pin is fed two levels up its tree instead, from the net that
+# feeds its leaf's parent, which takes out about 150 ps; hold repair below
+# pads its scan links, and its data paths have the reset tree's delay.
+proc lift_register_clock {block name levels} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1042 "No register $name to clock higher up its tree."
+  }
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 1043 "$name: level $level of its clock is not driven by a buffer; clocked $level levels up."
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin disconnect
+  $pin connect $net
+  utl::info FLW 1044 "$name clocked from [$net getName]"
+}
+lift_register_clock $block {top_rst_n$_DFF_P_} 2
+
 set lifted 0
 foreach name [dict keys $late_leaves] {
   set driver [leaf_driver [$block findNet $name]]
@@ -182,6 +213,16 @@ foreach name [dict keys $late_leaves] {
     continue
   }
   set parent [$parent_output getInst]
+  # Lifted, the leaf takes the parent's driver. Under a clock gate that is
+  # the gate's ICGx1: on the build of the commit that adds this test, a
+  # match entry's leaf lifted onto its gate, split twice there, gave the
+  # gate five buffers over 120 um (407 ps of slew and 200 ps of delay at SS,
+  # setup -187 ps on the global routes). Only a buffer drives a lifted leaf.
+  set grand_output [leaf_driver [[$parent findITerm A] getNet]]
+  if {$grand_output eq "" || ![string match BUF* [[[$grand_output getInst] getMaster] getName]]} {
+    utl::warn FLW 1041 "Leaf $name is under [expr {$grand_output eq {} ? {no driver} : [[$grand_output getInst] getName]}], not a buffer, and keeps its place in the tree."
+    continue
+  }
   $input disconnect
   $input connect [[$parent findITerm A] getNet]
   incr lifted
