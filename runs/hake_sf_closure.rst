@@ -179,8 +179,12 @@ While replaying the shift mode, OpenSTA disabled the clock gates'
 CLK-to-GCLK arc when SE is held at 1 ("Disabled by constant"), so in the
 flow's own shift sessions the registers behind the 111 clock gates have no
 clock arrival (4,756 of 6,515 register clock pins). The flow's shift hold
-repair therefore covers the ungated registers only; sign-off times the
-gated ones itself.
+repair therefore covered the ungated registers only. The shift constraints
+now hold the scan flops' SE pins instead of ``scan_en``; on the build of
+commit 7ee3a55, ``make flat-timing`` clocks 6,516 of 6,516 register and
+macro clock pins at the top alone, 1,556 of 1,556 in the slice alone and
+12,736 of 12,736 flat, in ``func``, ``bist`` and ``shift`` at SS and FF
+(record Core reset repair and the untimed paths).
 
 The first build: one routing and the ECO
 ----------------------------------------

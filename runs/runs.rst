@@ -346,3 +346,36 @@ placement figures use placement parasitics and ideal clocks.
      - 0 after the seventh pass of the ECO's routing (5,929 after the first); sign-off's DRC clean
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Top closure with one detailed routing <hake_sf_closure.rst>`_
+   * - top, first build of the core reset repairs, global routes (machine stopped during detailed routing)
+     - 738d11a, run of 2026-12-24
+     - ``hake_sf``
+     - global routes repaired twice, detailed routing cut off
+     - -186.8, then -5.5 after the two flow fixes of 7ee3a55 (estimate, SS)
+     - not kept
+     - +15.9 ``func``, +25.0 ``shift`` (estimate, FF)
+     - 0
+     - not reached
+     - 376.4 x 272.4 um core
+     - `Core reset repair and the untimed paths <hake_sf_reset_build.rst>`_
+   * - slice, second build of the core reset repairs (make signoff), whole run
+     - 7ee3a55, run of 2026-12-24
+     - ``hake_slice``
+     - GDS, views, whole sign-off run PASS (29 passed)
+     - +19.4 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,171 core; 19,775.6 um2 outline
+     - `Core reset repair and the untimed paths <hake_sf_reset_build.rst>`_
+   * - top, second build of the core reset repairs (make signoff), whole run
+     - 7ee3a55, run of 2026-12-24 and 25
+     - ``hake_sf``
+     - GDS; whole sign-off run FAIL (28 passed; electrical: one pin at 323.2 ps; record: figures of the earlier layout)
+     - +2.7 (``func`` at SS, sign-off); flat timing +2.7
+     - 0 (setup)
+     - +9.4 (``shift`` at SS, sign-off), +11.7 at FF; flat +11.7 at FF
+     - 0 (global)
+     - 0 after the ninth pass of the one routing (25,233 after the first) and the sixth of the ECO's (3,892 after the first); sign-off's DRC clean
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Core reset repair and the untimed paths <hake_sf_reset_build.rst>`_

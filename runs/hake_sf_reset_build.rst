@@ -1,0 +1,283 @@
+Core reset repair and the untimed paths: one build
+==================================================
+
+Four repairs, made at their causes and laid out in one build: two RTL
+defects seen at the ports and two constraint gaps that left paths
+untimed. The RTL, bench and constraint changes are commit 738d11a; the two
+flow fixes found on a first build's global routes are commit 7ee3a55.
+
+The first build of this change started from an empty build folder on
+2026-12-24 at 16:48 UTC. Its machine was stopped at 20:45, during the
+top's detailed routing, and its build folder was lost; what it showed up
+to then is below. The build that this record's figures come from is the
+second, started from an empty build folder on a new machine at 20:50 UTC
+with ``make -k -j 3 signoff`` at commit 7ee3a55, the flow at which it
+ran.
+
+The repairs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Change
+   * - ``rst_n`` low at one rising edge of ``clk`` reset the top a cycle
+       before the slices; completions and lookup credits of lookups issued
+       before the reset reached the cleared top (assertions
+       ``hake_match_table.sv:387`` and ``hake_arbiter.sv:212``, stale
+       results on ``res``)
+     - the synchronized reset reached the top's modules directly and each
+       slice through one register
+     - the top's modules take it through one register too (``top_rst_n``),
+       so the whole core is reset at the same edges. No other registered
+       copy of a reset reaches part of the block: the APB reset has its
+       own synchronizer and feeds the APB side alone, and no module below
+       the top or the slice registers its reset.
+   * - Control writes that started in the first cycles after ``rst_n``
+       rose completed with ``pslverr`` 1
+     - the APB side failed a waiting access from its synchronized copy of
+       the core's active state, which lags the core by an echo round trip,
+       and the core refused requests until that echo had come back
+     - the core answers every request, also in reset (the acknowledge has
+       no reset), and refuses one in reset or not yet seen low since the
+       reset ended; the APB side fails nothing on its own
+   * - In ``shift`` the registers behind clock gates had no clock
+     - ``scan_en`` held at 1 at the port reaches the gates' SE, and the
+       timer then passes no edge through a gate
+     - ``scan_en`` is held at the scan flops' SE pins; the gates take it as
+       a timed input
+   * - The collar select was untimed in ``func`` and ``bist``
+     - case analysis held the select buffer's output (top) and the
+       ``bist_en`` port (slice)
+     - no case analysis on the select at either level; the anchor buffer
+       is gone from the RTL and the flow
+
+Tests, seen to fail before the repair
+-------------------------------------
+
+``test=core_reset`` gains, within its one run:
+
+* four resets with ``rst_n`` low at exactly one rising edge (falling
+  150 ps before it, rising 150 ps after) in mid-traffic, each followed at
+  once by ``CTRL.enable`` whose setup phase is sampled at the first or
+  second rising edge of ``pclk`` after ``rst_n`` rises, then traffic that
+  must drain;
+* one such reset while BIST runs, then BIST again, which must pass;
+* 18 control writes around the end of resets of 2 to 30 and 60 to 100
+  cycles (shorter and longer than the echo): 12 whose setup phase is
+  sampled at the first or second ``pclk`` edge after ``rst_n`` rises, each
+  carried out with ``pslverr`` 0, and 6 whose access phase is sampled 5 to
+  15 ns before ``rst_n`` rises, each refused with no effect.
+
+The bench's models now treat the edge at which ``rst_n`` is first seen low
+and the three after it as reset, since the core's outputs launched before
+its reset acts can still leave at those edges.
+
+Run on a copy of the checkout with the RTL before commit 738d11a, the run
+failed with ``hake_arbiter.sv:212: slice 3 returned more credits than it
+was given``; with only the reset repair in the copy, it failed with ``APB
+write of CTRL.enable just after a one-edge core reset: pslverr 1, expected
+0``. With both repairs it passes, and with seeds 2 to 9 as well.
+
+Build stages
+------------
+
+From ``build/signoff_steps.txt`` of the second build (``make -k -j 3
+signoff``). Beside the slice the machine also ran a clean-checkout CI run
+(13 min 14 s) and the router trial below.
+
+::
+
+   top-netlist         20:50:29  20:52:02   1 thread
+   slice-final         20:50:29  22:00:00   8 threads
+   slice-views         22:00:00  22:00:26   1
+   slice-clock-report  22:00:00  22:01:12   1
+   signoff-slice       22:00:26  22:19:12   4   PASS
+   top-place           22:00:26  22:20:08   8
+   top-cts             22:20:08  22:23:21   8
+   top-route-repair    22:23:21  22:53:07   8
+   top-route           22:53:07  01:16:38  14   (the one detailed routing and finish)
+   top-eco             01:16:38  02:04:12  14
+   top-power-sources   02:04:12  02:04:14   1
+   flat-timing         02:04:12  02:08:19   4   PASS
+   check-all           02:04:12  02:09:53   1   10 of 10
+   top-route-image     02:09:53  02:09:59   1
+   top-clock-report    02:08:19  02:12:42   1   status 2: 73 clock network pins over 60 ps at TT
+   signoff-top         02:04:14  02:47:49   8   FAIL (electrical, record)
+
+``make -k -j 3 signoff`` ran as one command for 5 h 57 min, against the
+5 h aimed at; the slice, slowed by the CI run and the router trial beside
+it, and the top's detailed routing set the length.
+
+What the first build's global routes showed, and the two flow fixes
+-------------------------------------------------------------------
+
+That build's first repairs on the global routes read setup -186.8 ps at SS. Two
+causes, read from the worst paths of ``make top-route-estimate``'s script
+on the repaired database (``report_checks -format full_clock_expanded``):
+
+* Match entry 11's clock gate, an ``ICGx1``, drove five buffers spread over
+  120 um (y 29 to 151 um): 26.7 fF, 407 ps of slew and 200 ps of delay at
+  SS. At the clock tree it drove one buffer. The repair step
+  ``eco_route.tcl`` lifts the leaf of a port register that arrives more
+  than 20 ps after the port registers' mean onto the driver of its
+  parent; here that driver was the gate, and the later leaf splits copied
+  the lifted leaf twice on the gate's output. A leaf is now lifted only
+  onto a buffer (``FLW-1041`` otherwise). Entry 11's leaf keeps its place;
+  on the new global routes the port register farthest from the port
+  registers' mean at FF is ``u_east.g_snoop[2].stored[4]``, 31.4 ps from
+  it, against 58.8 ps allowed.
+
+* With that fixed, setup read -63.0 ps at SS: ``top_rst_n$_DFF_P_``, the
+  new register of the core reset, sits at the die's west edge beside the
+  reset synchronizer and was clocked at a leaf (810 ps at SS), and its
+  reset tree (800 ps) reaches the match entries' gate enables, whose gates
+  the tree clocks at 554 ps. The repair step now feeds its clock pin two
+  levels up its tree (``FLW-1044``, from ``clknet_1_1_0_core_clk_regs``),
+  which takes out about 150 ps.
+
+The step was run again from ``eco_route.tcl`` on the same global routes:
+setup -5.5 ps, hold +20.0 ps, one slew pin after ``eco_repair.tcl``; after
+the margin sessions setup -5.5 ps at SS, hold +15.9 ps in ``func`` and
++25.0 ps in ``shift`` on the estimate. The remaining worst paths end at
+match entries' gate enables from ``u_match.victim_mid`` and
+``u_match.completion_valid`` (-31.6 and -21.8 ps before that repair).
+
+The second build, with both fixes from its start, gave the same figures
+at every step up to the detailed routing: 1,016 hold buffers at the tree,
+2,516 in ``eco_shift``, setup -23.8 ps and hold 9.5 ps on the new global
+routes (``FLW-0982``), -5.5 ps and 20.0 ps after ``eco_repair``
+(``FLW-0985``), then 14 hold buffers in ``func`` (hold 15.9 ps) and 315
+in ``shift`` (25.0 ps).
+
+The ``shift`` repairs now see every register
+--------------------------------------------
+
+``eco_shift.tcl`` and the margin session in ``shift`` read
+``constraints/hake_sf_shift.sdc``. Figures of the second build, the same as
+the first's: Before, they saw only the registers
+outside clock gates; now every register is clocked there (see Clock pins
+below). The first shift session found 2,261 endpoints under its 25 ps hold
+margin (worst -53.6 ps after the APB tree's delay chain, total -39.7 ps
+below zero) and inserted 2,516 hold buffers, most on scan links (its last
+endpoints: ``u_snoop.g_entry[21].tag[22]/SI``,
+``u_east.g_slot[15].stored[36]/SI``), +0.2 % of cell area. The margin
+session in ``shift`` added 315 more. The tree stage's own hold repair,
+with the flow SDC, inserted 1,016 (5,970 on the earlier layout of
+2026-12-24 in the record Top closure with one detailed routing, 1,195 on
+the tree of that record's section Clock and hold changes).
+
+Detailed routing and the ECO
+----------------------------
+
+The one detailed routing (``make top-route-detail``, 14 threads) took
+2 h 17 min with a peak of 27.6 GB; markers by pass 25,233; 5,600; 4,910;
+264; 16; 9; 2; 2; 0, and 678,652 um of wire
+(``logs/asap7/hake_sf/route/5_2_route.log``).
+
+``make top-eco`` then read the routed layout's own extraction
+(``8_1_eco_func.log``, ``8_2_eco_shift.log``)::
+
+   [INFO FLW-0851] Before the repair (func): 2 slew and 0 capacitance violations, setup 1.6 ps, hold 16.0 ps
+   [INFO FLW-0851] After the clock pins: 2 slew and 0 capacitance violations, setup 1.6 ps, hold 9.7 ps
+   [INFO FLW-0863] 18 nets with a pin over 288 ps at SS, 16 drivers swapped
+   [INFO FLW-0851] After the hold repair (func): 0 slew and 0 capacitance violations, setup 1.6 ps, hold 13.0 ps
+   [INFO FLW-0864] 31 cells new or changed, 55 nets changed in func
+   [INFO FLW-0851] Before the repair (shift): 0 slew and 0 capacitance violations, setup 3384.8 ps, hold 0.2 ps
+   [INFO FLW-0851] After the hold repair (shift): 0 slew and 0 capacitance violations, setup 3384.8 ps, hold 10.6 ps
+   [INFO FLW-0870] 40 cells placed, moved or resized; 156 other nets with wires over them routed again
+   [INFO FLW-0865] 73 nets to route again, 42926 keep their wires, non-default rule taken off 250 nets
+
+Seven clock leaves were split (register clock pins at 52.1 to 57.8 ps at
+SS), 16 drivers swapped to ``BUFx16f``, one hold buffer added in ``func``
+and 9 in ``shift``. In ``shift``, with every register now clocked, the
+routed layout read hold +0.2 ps before the ECO: the global routes' repair
+at 25 ps had covered the scan links into and out of gated registers.
+
+The ECO's routing of the 73 changed nets and the 156 nets over moved cells
+left markers by pass 3,892; 108; 65; 9; 9; 0. The whole ``top-eco`` step,
+with fill, finish and GDS, took 47 min.
+
+Whole runs
+----------
+
+``signoff run signoff/hake_slice.toml``: ``SIGNOFF PASS hake_slice: 29
+passed``, with the same figures as the slice's earlier run (record passed;
+``runs/hake_slice_signoff.txt``).
+
+``signoff run signoff/hake_sf.toml`` (``runs/hake_sf_signoff.txt``)::
+
+   FAIL  electrical   16 of 19 items passed, 490 s
+           fail slew/func/SS: 1 pins over; worst place12052/A 0.3232 ns (at most 0.32)
+   FAIL  record       17 of 21 items passed, 0 s
+           fail cell_area_um2: 6517, recorded as 6888.5 (within 138)
+           fail excepted_endpoints: 452, recorded as 596 (within 0.02)
+           fail exceptions: 22, recorded as 23 (within 0.02)
+           fail wire_length_um: 6.787e+05, recorded as 7.14e+05 (within 1.43e+04)
+   SIGNOFF FAIL hake_sf (not signed off): 28 passed; failed: electrical, record
+
+Setup +2.7 ps at SS (``func``, ``bist``), hold +9.4 ps (``shift`` at SS)
+and +11.7 ps at FF, IR drop 2.46 %, register clock pins 45.1 ps at TT,
+power 349.2 mW, DRC and LVS clean, mutants 30 of 30 and 20 of 20, coverage
+100 % of lines and 99.67 % of branches. The slew pin ``place12052/A``
+(323.2 ps at SS) was under the ECO's 288 ps threshold on the flow's own
+extraction, so the ECO left it. Record compares with the figures of the
+earlier layout: one exception fewer (the collar select's case analysis is
+gone), 144 fewer excepted endpoints, less cell area and wire. This
+build's figures are now in ``runs/signoff.csv``; no run has judged them
+yet. Flat timing (``make flat-timing``): setup +2.7 ps at SS, hold
++11.7 ps at FF, PASS. The own checks: 10 of 10. The top's clock report
+fails: 73 clock network pins over 60 ps at TT after the ECO (worst
+``clone_1_u_core_clock_mux/B1``, 135.2 ps), 173 on the earlier layout.
+
+Clock pins that each mode reaches
+---------------------------------
+
+``make flat-timing`` counts, in each of its sessions, the register and
+macro clock pins of the view and those that a clock of the mode reaches
+(``runs/hake_sf_flat_timing.txt``, build of commit 7ee3a55):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``func`` SS / FF
+     - ``bist`` SS / FF
+     - ``shift`` SS / FF
+   * - top alone (its registers, 3 register files, 4 slice views)
+     - 6,516 of 6,516
+     - 6,516 of 6,516
+     - 6,516 of 6,516
+   * - slice alone (1,544 registers, 12 way macros)
+     - 1,556 of 1,556
+     - 1,556 of 1,556
+     - 1,556 of 1,556
+   * - flat (both netlists)
+     - 12,736 of 12,736
+     - 12,736 of 12,736
+     - 12,736 of 12,736
+
+Every register is clocked in every mode at both corners. Before the
+change, the closure record counted 4,756 of 6,515 register clock pins with
+a clock in the top's ``shift`` sessions; on the slice,
+``make -f flow/flat.mk flat-timing-clock-fails`` (the slice's ``shift``
+with ``scan_en`` held at its port) still shows the fault: 1,483 of 1,556
+unclocked, and the session fails.
+
+The router trial again
+----------------------
+
+The pending row ``drt_reroute`` (a fault of the router) was tried again on
+this build: the routed slice before its ECO (``5_route.odb``) was routed
+once more with nothing changed, at 4 threads. The first pass left 244
+markers and the second optimization pass stopped with ``DRT-1231`` on
+``u_queue.g_entry[2].u_entry.q[40]$_DFF_P_/SE``, as before. The row stays.
+
+CI
+--
+
+``make ci`` now runs coverage at both levels and the slice's mutants.
+On the loaded machine of this build, lock to mutants took 2 min 6 s for the
+slice and 3 min 29 s for the top.

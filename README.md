@@ -12,86 +12,103 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_sf_route.png" width="360" alt="Routed top level, hake_sf">
 
-**Both levels pass their whole sign-off runs** on a build from an empty
-build folder on 2026-12-24: `SIGNOFF PASS hake_slice` (28 passed) and
-`SIGNOFF PASS hake_sf` (29 passed). The top was built with the flow of
-commit bb3ae16, which routes the top in detail once and ends with one ECO
-that routes only the nets it changes, and its ECO was run a second time
-with the inverter swap of commit c946b83
-([runs/hake_sf_closure.rst](runs/hake_sf_closure.rst)). Setup and hold are
-met in every mode, and flat timing across both levels closes. The design
-is not signed off by the requirements' measure yet: `make signoff` has not
-run as one command, the own clock report fails on clock network pins over
-60 ps, and the margins that the flow aims at are missed (rows below). The
-figures below come from that build unless a row says otherwise. The flow at
-the head of `main` (commit 5031d9c and later) adds changes to the clock
-tree, the scan chains and the estimate that were run only to the global
-routes so far (same record, section Clock and hold changes).
+**Not signed off.** The build of commit 7ee3a55, made from an empty build
+folder on 2026-12-24 by `make -k -j 3 signoff` (the one command, 5 h 57 min
+from start to its last step), gave `SIGNOFF PASS hake_slice` (29 passed)
+and `SIGNOFF FAIL hake_sf` (28 passed; failed: electrical, record). The
+top's miss is one pin over the slew limit, `place12052/A` at 323.2 ps at SS
+against 320 ps, which the flow's ECO (slew threshold 288 ps on its own
+extraction) did not see; record failed on figures recorded from the
+earlier layout, which `runs/signoff.csv` now holds for this build (not yet
+judged by a run). That build carries
+the repairs of commit 738d11a: `rst_n` low at one rising edge of `clk`
+resets the whole core at the same edges, a control write that starts after
+`rst_n` has risen is carried out, every register is clocked in `shift`, and
+the collar select is timed in `func` and `bist`
+([runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst)). The change
+was laid out by a new run from RTL, not by an ECO on the earlier layout, so
+no ECO patch exists for it. Setup and hold are met in every mode at both levels, and flat timing
+closes with every register clocked in every mode. The design is not signed off by
+the requirements' measure yet: the rows under Open below stay. The figures
+below come from that build unless a row says otherwise.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
 [runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
-"Top run" is the top's whole run of 2026-12-24 after the ECO's second run
+"Top run" is the top's whole run of the build of commit 7ee3a55
 ([runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), "slice run" the
 slice's ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, spread addresses | at least 0.95 requests per cycle | 0.978 (device only 0.961) | bench `test=workload`, top run |
+| Throughput, spread addresses | at least 0.95 requests per cycle | 0.978 | bench `test=workload`, top run |
 | Idle latency, west request to east result | at most 10 cycles | 10 | bench `test=latency`, top run |
 | BIST of every macro at 850 MHz | under 6,000 cycles, failing macro named | 2,827 cycles, planted faults named | bench `test=bist`, top run |
 | Slice setup at SS, hold at FF, routed | slack at least 0 | +19.4 ps, +11.0 ps | slice run |
 | Slice outline | at most 19,776 um2 | 19,775.6 um2 (151.956 x 130.14 um) | slice run, goals |
 | Slice static IR drop | at most 0.5 % | 0.33 % (VSS) | slice run |
 | Paths into or out of a way macro, func, SS | at least 60 ps | at least 93.7 ps | `make check-macro-slack` |
-| Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +9.9 ps (`func`, `bist`) | top run |
-| Top hold at FF, every mode | slack at least 0 (flow target +15 ps) | +8.8 ps | top run |
-| Top slew | at most 320 ps | 315.0 ps at SS (`wire23271/A`); 341.7 ps at `place12041/A` before the ECO swapped inverters | top run |
-| Register clock pins at TT | at most 60 ps | 42.7 ps | top run |
-| Clock network pins at TT (buffers and gates as well) | at most 60 ps | 176.4 ps, 173 pins over | `make top-clock-report` |
-| clk port skew, TT / FF | at most 58.8 ps | 37.2 / 34.5 ps | top run |
-| Top static IR drop | at most 2.5 % | 2.46 % VDD, 1.89 % VSS | top run |
-| Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 68.1 ps (`u_slice_0/cpl_holders[0]`) | `make check-macro-slack` |
-| Flat timing across both levels | closes in all three modes | setup +9.9 ps at SS, hold +8.8 ps at FF | `make flat-timing` |
-| Detailed routings of the top | one, and one ECO | one (1 h 54 min, 14 threads) and the ECO's (816 nets, 27 min) | [runs/hake_sf_closure.rst](runs/hake_sf_closure.rst) |
+| Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +2.7 ps (`func`, `bist`) | top run |
+| Top hold at FF, every mode | slack at least 0 (flow target +15 ps) | +9.4 ps (`shift` at SS; +11.7 ps at FF) | top run |
+| Top slew | at most 320 ps | **323.2 ps** at SS (`place12052/A`), one pin over | top run |
+| Register clock pins at TT | at most 60 ps | 45.1 ps | top run |
+| Clock network pins at TT (buffers and gates as well) | at most 60 ps | 135.2 ps (`clone_1_u_core_clock_mux/B1`), 73 pins over | `make top-clock-report` |
+| clk port skew, TT / FF | at most 58.8 ps | within the limit (clocks check, 21 of 21) | top run |
+| Top static IR drop | at most 2.5 % | 2.46 % | top run |
+| Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 68.3 ps (`u_slice_1/lk_credit`) | `make check-macro-slack` |
+| Flat timing across both levels, `func`, `bist`, `shift` at SS and FF | closes; every register clocked | setup +2.7 ps at SS, hold +11.7 ps at FF; 12,736 of 12,736 clock pins clocked in every mode and corner | `make flat-timing` |
+| Detailed routings of the top | one, and one ECO | one (2 h 17 min, 14 threads) and the ECO's (73 changed nets and 156 over moved cells, 47 min with its finish) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
 | Top DRC, LVS, routing, equivalence, crossings, gate-level runs | clean | clean; gate-level runs 24 of 24 | top run |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; slice 30 of 30, 19 of 20 (`hake_slice.sv:307`, [runs/mutants.rst](runs/mutants.rst)) | top run, slice run |
-| Line and branch coverage | 90 % | top 100 % and 99.68 %; slice 100 % and 98.89 % | top run, slice run |
+| Line and branch coverage | 90 % | top 100 % and 99.67 %; slice 100 % and 98.89 % | top run, slice run |
 | SLVT share | at most 25 % per level | 0 % at both levels | `make check-vt` |
 | Channels between slices | at most 12 um | 11.98 um | `make check-channels` |
-| Hold buffers of the top's tree stage | found and fixed at their cause | 5,970; 1,195 with the head's flow on its tree (not routed) | [runs/hake_sf_closure.rst](runs/hake_sf_closure.rst) |
-| Power at TT, workload | reported | 349.4 mW | top run |
-| `make signoff` from an empty build folder | within 5 h | not run as one command; its steps took about 4 h 40 min one by one | [runs/hake_sf_closure.rst](runs/hake_sf_closure.rst) |
+| Hold buffers of the top's tree stage | found and fixed at their cause | 1,016 | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
+| Power at TT, workload | reported | 349.2 mW | top run |
+| `make signoff` from an empty build folder | within 5 h | **5 h 57 min** as one command (`make -k -j 3 signoff`) | `build/signoff_steps.txt`, [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
+| CI (`make ci`) from a clean checkout | within 20 min | 13 min 14 s, on a machine also running the build | `.ci/run` |
 
 ## Closed and open
 
-Closed: the specification at the ports ([doc/interface.rst](doc/interface.rst)),
-which now bounds when a victim's snoop leaves; the plan
-([doc/plan.rst](doc/plan.rst)) and its review table
+Closed: the specification at the ports ([doc/interface.rst](doc/interface.rst));
+the plan ([doc/plan.rst](doc/plan.rst)) and its review table
 ([doc/design_review.rst](doc/design_review.rst)); the Murphi models
 ([doc/model_check.rst](doc/model_check.rst)); the RTL of both levels (RTL
-freeze at commit 4a9f8b7); the reference model and the self-checking
-testbench (twelve runs); the constraints of both levels by mode; the slice
-to GDS with its views and its whole run (PASS); the top to GDS with one
-detailed routing and one incremental ECO, its whole run (PASS), setup and
-hold met, flat timing closed, the own checks (10 of 10).
+freeze at commit 4a9f8b7, with the reset and control-write repairs of
+commit 738d11a); the reference model and the self-checking testbench
+(twelve runs); the constraints of both levels by mode, with every register
+clocked in `shift` and the collar select timed; CI with coverage at both
+levels and the mutants of both; the slice to GDS with its views and its
+whole run (PASS); the top to GDS with one detailed routing and one
+incremental ECO, setup and hold met in every mode, flat timing closed with
+every register clocked, the own checks (10 of 10).
 
-Open, each a row of [signoff/pending](signoff/pending):
-- The flow's margins against one routing's variation: setup +9.9 ps
-  against +25 ps, hold +8.8 ps against +15 ps, macro and slice sides
-  68.1 ps against 75 ps (`top_margins`).
-- Clock network pins over 60 ps at TT, and the clock mux 25 um from its
-  port (`clock_network`).
-- The tree stage's hold buffers (`hold_buffers`).
-- `make signoff` as one command within 5 h (`make_signoff`).
+Open, each a row of [signoff/pending](signoff/pending) unless it says
+otherwise:
+- The top's whole run: one pin at 323.2 ps against the 320 ps slew limit
+  (`place12052/A`), and the record of figures (this build's are now in
+  `runs/signoff.csv`). Not in signoff/pending, since both are checks of the
+  sign-off command; the next step is an ECO round on the routed top.
+- The flow's margins against one routing's variation: setup +2.7 ps
+  against +25 ps, hold +9.4 ps against +15 ps, macro and slice sides
+  68.3 ps against 75 ps (`top_margins`).
+- Clock network pins over 60 ps at TT: 73, worst 135.2 ps at the core
+  clock mux's clone (`clock_network`).
+- The tree stage's hold buffers, 1,016, not yet broken down by cause
+  (`hold_buffers`).
+- `make signoff` within 5 h: 5 h 57 min (`make_signoff`).
 - The router cannot route a routed database again without a workaround
-  (`drt_reroute`, a fault of the tool).
+  (`drt_reroute`, a fault of the tool, tried again on this build).
 - The register files' power in the drop analysis (`top_regfile_power`).
+- There is no Makefile target that builds the hand-off views of the whole
+  block, and no integration notes in `doc/` yet (not in
+  signoff/pending; both are asked for by the requirements).
 
-Earlier layouts of the top, each routed in full two or three times, and their figures
-stay in the older records ([runs/hake_sf_route.rst](runs/hake_sf_route.rst),
+Earlier layouts of the top and their figures stay in the older records
+([runs/hake_sf_closure.rst](runs/hake_sf_closure.rst),
+[runs/hake_sf_route.rst](runs/hake_sf_route.rst),
 [runs/hake_sf_place.rst](runs/hake_sf_place.rst)).
 
 The slice mutant `hake_slice.sv:307` survives. The mark it spoils never
@@ -104,13 +121,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run ... --only lock,design,bench` at both levels with the
-mutants at the top, the slice flow through placement with its floorplan and
+It runs `signoff run ... --only lock,design,bench,coverage,mutants` at both
+levels, the slice flow through placement with its floorplan and
 scan check and `signoff run --early`, that check's failure on a bad input, and
 the top's synthesis with `signoff run --early`. It ends with a line
 `ci: N passed, N failed`.
 
-`make -j 4 signoff` builds both levels from an empty build folder to GDS and
+`make -k -j 3 signoff` builds both levels from an empty build folder to GDS and
 runs both whole sign-off runs, flat timing, the clock reports and the
 project's own checks; steps that do not depend on each other run side by
 side, and each step's start, end and thread count go to
