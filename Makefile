@@ -27,6 +27,7 @@ bench-top:
 -include flow/flat.mk
 -include flow/power.mk
 -include flow/rc.mk
+-include flow/handoff.mk
 -include flow/signoff.mk
 
 clean:

@@ -8,7 +8,7 @@ CHECK_WORK = $(BUILD)/checks
 
 # Each level's final database, or its placed one until the flow gets there
 CHECK_SLICE_RESULTS = $(BUILD)/hake_slice/results/asap7/hake_slice/base
-CHECK_TOP_RESULTS = $(BUILD)/hake_sf/results/asap7/hake_sf/eco
+CHECK_TOP_RESULTS = $(BUILD)/hake_sf/results/asap7/hake_sf/final
 CHECK_SLICE_DB ?= $(firstword $(wildcard $(CHECK_SLICE_RESULTS)/6_final.odb) $(CHECK_SLICE_RESULTS)/3_place.odb)
 CHECK_TOP_DB ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.odb) $(CHECK_TOP_RESULTS)/3_place.odb)
 CHECK_SLICE_SPEF ?= $(wildcard $(CHECK_SLICE_RESULTS)/6_final.spef)

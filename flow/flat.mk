@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD ?= build
 
 # Routed results of both levels, and the slice's timing views for the top alone
-FLAT_TOP_RESULTS = $(BUILD)/hake_sf/results/asap7/hake_sf/eco
+FLAT_TOP_RESULTS = $(BUILD)/hake_sf/results/asap7/hake_sf/final
 FLAT_SLICE_RESULTS = $(BUILD)/hake_slice/results/asap7/hake_slice/base
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v

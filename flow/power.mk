@@ -1,7 +1,7 @@
 # Bump feed points of the top grid for sign-off's IR check
 
 BUILD ?= build
-POWER_TOP_DB ?= $(BUILD)/hake_sf/results/asap7/hake_sf/eco/6_final.odb
+POWER_TOP_DB ?= $(BUILD)/hake_sf/results/asap7/hake_sf/final/6_final.odb
 POWER_SOURCES ?= signoff/hake_sf.power.toml
 
 .PHONY: top-power-sources

@@ -3,9 +3,9 @@
 # make -j 3 signoff runs the steps that do not depend on each other side by
 # side: the top's netlist while the slice is built, the slice's whole run
 # while the top is placed, routed and repaired, and flat timing, the clock
-# reports and the own checks beside the top's whole run. The thread counts
-# below are pinned, and at most 15 threads run at once. Every step's start,
-# end and thread count go to $(STEP_LOG).
+# reports, the own checks and the hand-off views beside the top's whole run.
+# The thread counts below are pinned, and at most 15 threads run at once.
+# Every step's start, end and thread count go to $(STEP_LOG).
 
 STEP_LOG = $(BUILD)/signoff_steps.txt
 SIGNOFF_SLICE_JOBS ?= 4
@@ -19,7 +19,7 @@ step = @mkdir -p $(BUILD); start=$$(date -u +%FT%TZ); echo "== $(1) started $$st
 
 .PHONY: signoff signoff-slice signoff-top signoff-steps
 signoff: signoff-slice signoff-top flat-timing-step check-all-step \
-  slice-clock-report-step top-clock-report-step top-route-image-step
+  slice-clock-report-step top-clock-report-step top-route-image-step handoff-step
 	@echo "signoff: every step ran to its end"
 	@cat $(STEP_LOG)
 
@@ -55,23 +55,29 @@ signoff-steps/top-route: signoff-steps/top-route-repair
 signoff-steps/top-eco: signoff-steps/top-route
 	$(call step,top-eco,$(TOP_DRT_CORES),$(MAKE) --no-print-directory top-eco)
 
-top-clock-report-step: signoff-steps/top-eco
+signoff-steps/top-eco-final: signoff-steps/top-eco
+	$(call step,top-eco-final,$(TOP_DRT_CORES),$(MAKE) --no-print-directory top-eco-final)
+
+top-clock-report-step: signoff-steps/top-eco-final
 	$(call step,top-clock-report,1,$(MAKE) --no-print-directory top-clock-report)
 
-top-route-image-step: signoff-steps/top-eco
+top-route-image-step: signoff-steps/top-eco-final
 	$(call step,top-route-image,1,$(MAKE) --no-print-directory top-route-image)
 
-signoff-top: signoff-steps/top-eco signoff-slice
+signoff-top: signoff-steps/top-eco-final signoff-slice
 	$(call step,top-power-sources,1,$(MAKE) --no-print-directory top-power-sources)
 	$(call step,signoff-top,$(SIGNOFF_TOP_JOBS),signoff run signoff/hake_sf.toml -j $(SIGNOFF_TOP_JOBS))
 
-flat-timing-step: signoff-steps/top-eco
+flat-timing-step: signoff-steps/top-eco-final
 	$(call step,flat-timing,$(FLAT_JOBS),$(MAKE) --no-print-directory flat-timing)
 
-check-all-step: signoff-steps/top-eco
+handoff-step: signoff-steps/top-eco-final
+	$(call step,handoff,1,$(MAKE) --no-print-directory handoff)
+
+check-all-step: signoff-steps/top-eco-final
 	$(call step,check-all,1,$(MAKE) --no-print-directory -f flow/checks.mk check-all)
 
 .PHONY: signoff-steps/slice-final signoff-steps/slice-views signoff-steps/top-netlist \
   signoff-steps/top-place signoff-steps/top-cts signoff-steps/top-route-repair signoff-steps/top-route \
-  signoff-steps/top-eco slice-clock-report-step top-clock-report-step top-route-image-step \
-  flat-timing-step check-all-step
+  signoff-steps/top-eco signoff-steps/top-eco-final slice-clock-report-step top-clock-report-step top-route-image-step \
+  flat-timing-step check-all-step handoff-step

@@ -103,31 +103,48 @@ top-route-margin:
 	  ECO_MARGIN_IN=$(TOP_ROUTE_RESULTS)/7_5_func.odb ECO_MARGIN_OUT=$(TOP_ROUTE_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_RESULTS)/5_1_grt.sdc
 
-# ECO on the routed top (eco_fix.tcl): the repairs that its own extraction
-# still asks for, then detailed routing of the changed nets alone (flow
-# variant eco), whose 6_final is the top's final layout.
-TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
+# ECO on the routed top (eco_fix.tcl) in two rounds, each the repairs that
+# its input's own extraction still asks for, then detailed routing of the
+# changed nets alone. Round one (make top-eco, flow variant eco) starts
+# from the routed top (variant route); round two (make top-eco-final,
+# variant final) from round one's layout, since the nets that round one
+# routes again change the load of nets beside them (on the build of commit
+# 7ee3a55, net12040 of place12053 went from 33.4 to 43.8 fF with its own
+# wire unchanged, and place12052/A from 234.9 to 323.2 ps at SS).
+# Variant final's 6_final is the top's final layout.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/final
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_SLEW ?= 288
 TOP_ECO_CLOCK_PIN_SLEW ?= 52
-TOP_ECO_ARGS = ECO_FIX_BASE=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_FIX_SPEF=$(TOP_ROUTE_RESULTS)/6_final.spef ECO_FIX_TOUCHED=$(TOP_FINAL_RESULTS)/func_nets.txt \
+# $(call top_eco_round,input results folder,output variant,func log name,shift log name)
+top_eco_round = \
+	mkdir -p $(TOP_WORK)/results/asap7/hake_sf/$(2) && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=$(3) $(call top_eco_args,$(1),$(2)) \
+	  ECO_FIX_MODE=func ECO_FIX_IN=$(1)/6_final.odb ECO_FIX_OUT=$(TOP_WORK)/results/asap7/hake_sf/$(2)/8_1_func.odb && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=$(4) $(call top_eco_args,$(1),$(2)) \
+	  ECO_FIX_MODE=shift ECO_FIX_IN=$(TOP_WORK)/results/asap7/hake_sf/$(2)/8_1_func.odb \
+	  ECO_FIX_OUT=$(TOP_WORK)/results/asap7/hake_sf/$(2)/5_1_grt.odb && \
+	cp $(1)/6_final.sdc $(TOP_WORK)/results/asap7/hake_sf/$(2)/5_1_grt.sdc && \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-route TOP_ECO_VARIANT=$(2)
+top_eco_args = ECO_FIX_BASE=$(1)/6_final.odb ECO_FIX_SPEF=$(1)/6_final.spef \
+	ECO_FIX_TOUCHED=$(TOP_WORK)/results/asap7/hake_sf/$(2)/func_nets.txt \
 	ECO_FIX_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FIX_SLEW=$(TOP_ECO_SLEW) ECO_FIX_STRONG=BUFx16f_ASAP7_75t_R ECO_FIX_STRONG_INVERTER=INVx13_ASAP7_75t_R \
 	ECO_FIX_CLOCK_PIN_SLEW=$(TOP_ECO_CLOCK_PIN_SLEW) \
 	ECO_FIX_CLOCK_SMALL=BUFx4_ASAP7_75t_R
+.PHONY: top-eco-final
 top-eco:
-	mkdir -p $(TOP_FINAL_RESULTS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=8_1_eco_func $(TOP_ECO_ARGS) \
-	  ECO_FIX_MODE=func ECO_FIX_IN=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_FIX_OUT=$(TOP_FINAL_RESULTS)/8_1_func.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=8_2_eco_shift $(TOP_ECO_ARGS) \
-	  ECO_FIX_MODE=shift ECO_FIX_IN=$(TOP_FINAL_RESULTS)/8_1_func.odb ECO_FIX_OUT=$(TOP_FINAL_RESULTS)/5_1_grt.odb
-	cp $(TOP_ROUTE_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/5_1_grt.sdc
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-route
+	$(call top_eco_round,$(TOP_ROUTE_RESULTS),eco,8_1_eco_func,8_2_eco_shift)
+
+top-eco-final:
+	$(call top_eco_round,$(TOP_ECO_RESULTS),final,8_3_final_func,8_4_final_shift)
 
 # Detailed routing of the changed nets alone, then fill and the finish
+TOP_ECO_VARIANT ?= eco
 top-eco-route:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-run FLOW_VARIANT=eco TOP_CORES=$(TOP_DRT_CORES) \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-run FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_CORES=$(TOP_DRT_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/top/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
-	$(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing of the global routes that detailed routing starts from, one corner and mode a session
 TOP_ESTIMATES ?= slow:func typical:func fast:func slow:shift fast:shift
@@ -142,7 +159,7 @@ top-route-estimate:
 
 # Clock arrivals of the top after the tree and on the final layout, one corner a session
 # (entries are flow variant:stage)
-TOP_CLOCK_STAGES ?= base:4_cts eco:6_final
+TOP_CLOCK_STAGES ?= base:4_cts final:6_final
 .PHONY: top-clock-report
 top-clock-report:
 	for entry in $(TOP_CLOCK_STAGES); do variant=$${entry%%:*}; stage=$${entry#*:}; \

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/hake_sf/results/asap7/hake_sf/base/1_2_yosys.v"
-odb = "build/hake_sf/results/asap7/hake_sf/eco/6_final.odb"
-gds = "build/hake_sf/results/asap7/hake_sf/eco/6_final.gds"
+odb = "build/hake_sf/results/asap7/hake_sf/final/6_final.odb"
+gds = "build/hake_sf/results/asap7/hake_sf/final/6_final.gds"
 
 [[mode]]
 name = "func"

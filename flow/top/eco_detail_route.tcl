@@ -1,4 +1,4 @@
-# Detailed routing of the ECO's changed nets (flow variant eco)
+# Detailed routing of the ECO's changed nets (flow variants eco and final)
 #
 # Only the changed nets carry guides (eco_fix.tcl), so the router routes
 # them alone and every other wire stays as it is. The flow's own

@@ -1,12 +1,14 @@
-# ECO on the routed top (make top-eco, flow variant eco), one mode a session
+# ECO on the routed top, one mode a session: make top-eco (flow variant
+# eco, from the routed layout of variant route) and make top-eco-final
+# (variant final, from variant eco's layout)
 #
 # The top is routed in detail once (flow variant route). This stage mends
-# what that layout's own extraction still misses, changes only the cells
-# and nets that need it, and hands the changed nets alone to detailed
+# what its input layout's own extraction still misses, changes only the
+# cells and nets that need it, and hands the changed nets alone to detailed
 # routing. OpenROAD holds one SDC a session, hence two sessions:
 #
-#   ECO_FIX_MODE=func: reads the routed layout (6_final.odb of flow variant
-#     route) with its extraction; a leaf with a register or clock gate
+#   ECO_FIX_MODE=func: reads the routed layout (ECO_FIX_IN) with its
+#     extraction; a leaf with a register or clock gate
 #     clock pin over ECO_FIX_CLOCK_PIN_SLEW at SS is split in two, a clock
 #     buffer whose input is over ECO_FIX_SLEW gets a smaller input, and the
 #     driver of every pin over ECO_FIX_SLEW at SS gets the strongest
@@ -56,6 +58,64 @@ proc fix_report {what} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+# The net made anew under its own name, with its instance pins and its
+# ports (a port goes with its net when the net is destroyed, so each is
+# made again with its pins' shapes). Returns the new net.
+proc renew_net {block net} {
+  set name [$net getName]
+  set type [$net getSigType]
+  set terms [$net getITerms]
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend pins [list [$bpin getPlacementStatus] $shapes]
+    }
+    lappend ports [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] $pins]
+  }
+  foreach term $terms {
+    $term disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach term $terms {
+    $term connect $net
+  }
+  foreach port $ports {
+    lassign $port port_name io_type sig_type pins
+    set bterm [odb::dbBTerm_create $net $port_name]
+    $bterm setIoType $io_type
+    $bterm setSigType $sig_type
+    foreach pin $pins {
+      lassign $pin status shapes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+  return $net
+}
+
+# The ports as read, to check that the stage keeps every one
+proc port_list {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    lappend ports [list [$bterm getName] [$bterm getIoType] [expr {$net eq "NULL" ? "" : [$net getName]}] \
+      [llength [$bterm getBPins]]]
+  }
+  return [lsort $ports]
+}
+set ports_in [port_list $block]
+
 fix_report "Before the repair ($mode)"
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
@@ -117,16 +177,7 @@ if {$mode eq "shift"} {
     if {[llength [$net getGuides]] == 0} {
       # A net that the func session made has no guides, and the
       # incremental global route leaves it out unless it is made anew here.
-      set type [$net getSigType]
-      foreach term $terms {
-        $term disconnect
-      }
-      odb::dbNet_destroy $net
-      set net [odb::dbNet_create $block $name]
-      $net setSigType $type
-      foreach term $terms {
-        $term connect $net
-      }
+      set net [renew_net $block $net]
     } else {
       set term [lindex $terms 0]
       $term disconnect
@@ -323,12 +374,14 @@ if {$mode eq "func"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/fix_congestion.rpt
-
 
   # Nets whose M1 or M2 wires pass over a cell that this stage placed,
   # moved or resized, judged against the routed layout that the stage
-  # started from, are routed again as well, on their old guides.
+  # started from, are routed again as well, on their old guides. A net
+  # without guides (on a layout that an earlier round of this stage
+  # finished, only the nets that round routed keep theirs) is made anew
+  # like the func session's new nets, so that the incremental global route
+  # gives it guides.
   source $::env(HAKE_ROOT)/flow/top/eco_wires.tcl
   set base_db [odb::dbDatabase_create]
   odb::read_db $base_db $::env(ECO_FIX_BASE)
@@ -344,10 +397,22 @@ if {$mode eq "func"} {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set over [wires_over_cells $block $boxes 100 $touched]
+  set unguided 0
   foreach name $over {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+      renew_net $block $net
+      incr unguided
+    }
   }
-  utl::info FLW 870 "[llength $boxes] cells placed, moved or resized; [llength $over] other nets with wires over them routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/fix_congestion.rpt
+  foreach name $over {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 870 "[llength $boxes] cells placed, moved or resized; [llength $over] other nets with wires over them routed again, $unguided of them without guides given new ones"
 
   # Only the changed nets keep guides, so that detailed routing routes them
   # alone (eco_detail_route.tcl). With every net guided, the router took up
@@ -376,4 +441,7 @@ if {$mode eq "func"} {
   utl::info FLW 865 "[dict size $touched] nets to route again, $kept keep their wires, non-default rule taken off $ruled nets"
 }
 
+if {[port_list $block] ne $ports_in} {
+  utl::error FLW 872 "The ports differ from those read: [llength [$block getBTerms]] against [llength $ports_in]."
+}
 write_db $::env(ECO_FIX_OUT)
