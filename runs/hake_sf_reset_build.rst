@@ -232,6 +232,114 @@ yet. Flat timing (``make flat-timing``): setup +2.7 ps at SS, hold
 fails: 73 clock network pins over 60 ps at TT after the ECO (worst
 ``clone_1_u_core_clock_mux/B1``, 135.2 ps), 173 on the earlier layout.
 
+Second ECO round and the whole runs again
+-----------------------------------------
+
+On 2026-12-25 the layout of that build was carried one step further,
+by a second round of the same ECO on the first round's layout (``make
+top-eco-final``, flow variant ``final``, at commit c425788, the flow at
+which it ran), and both whole runs were made again.
+
+Cause of the slew pin. On the routed layout the flow's extraction read
+``place12052/A`` at 234.9 ps at SS; on the first round's layout it read
+323.2 ps, the figure that sign-off read too. Neither cell had moved and
+the wire of ``net12040`` (``place12053/Y`` to ``place12052/A``, 159 um on
+M6) was the same segment for segment in both DEF files, but the net's load
+had grown from 33.4 to 43.8 fF: nets that the first round routed again
+now ran beside it. A round's own routing can so push a pin that it did
+not touch over the limit, and only a look at the round's result finds it.
+
+The second round reads the first round's layout and extraction
+(``8_3_final_func.log``, ``8_4_final_shift.log``; the shift log was
+written as ``8_3_final_shift.log`` and renamed when the target took its
+present log names)::
+
+   [INFO FLW-0851] Before the repair (func): 1 slew and 0 capacitance violations, setup 2.7 ps, hold 13.8 ps
+   [INFO FLW-0857] place12053 BUFx3_ASAP7_75t_R to BUFx16f_ASAP7_75t_R: net12040, place12052/A 323.2 ps
+   [INFO FLW-0863] 3 nets with a pin over 288 ps at SS, 1 drivers swapped
+   [INFO FLW-0851] After the hold repair (func): 0 slew and 0 capacitance violations, setup 2.7 ps, hold 13.8 ps
+   [INFO FLW-0851] Before the repair (shift): 0 slew and 0 capacitance violations, setup 3382.8 ps, hold 10.7 ps
+   [INFO FLW-0870] 1 cells placed, moved or resized; 9 other nets with wires over them routed again, 9 of them without guides given new ones
+   [INFO FLW-1031] 11 nets to route
+
+The two other pins over 288 ps (``place12751/A`` 306.5 ps and
+``wire19024/A`` 299.2 ps at SS) already have the strongest buffer as their
+driver and were left. Detailed routing of the 11 nets left markers by pass
+408; 33; 6; 0 and took 25 min; the round with its finish took 35 min.
+
+Two faults of the stage came to light on the way, and both are mended in
+``flow/top/eco_fix.tcl``:
+
+- On the first round's layout only the nets that round routed keep
+  global-route guides, so the nine nets over the resized cell, whose wires
+  were destroyed, had no guides and would not have been routed (the first
+  attempt was stopped with 10 nets to route). Such a net is now made anew
+  ahead of the incremental global route, as the func session's new nets
+  already were, so that it gets guides. On the routed layout every net has
+  guides, so the first round is unchanged by this. (The first attempt was
+  stopped with 2 nets to route; a second stopped at once with a Tcl parse
+  error, STA-0341, because the script was edited while it was being read.)
+- Making a net anew destroyed its port: in the second attempt one of the
+  nine was ``scan_out[5]``, and sign-off's crossings check stopped on the
+  netlist (``Incompatible re-declaration of wire \scan_out``); that run
+  was stopped. The stage now makes the port and its pin shape again with
+  the net, and ends with an error (FLW-0872) if the ports differ from those
+  it read. That check was seen to fail on a copy of the first round's
+  layout with one port removed, and the final layout has its 408 ports.
+
+Whole runs of the final layout (the slice's files are those of the build
+above):
+
+- ``signoff run signoff/hake_sf.toml -j 8`` (``runs/hake_sf_signoff.txt``):
+  ``SIGNOFF PASS hake_sf: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults``, from 04:47 to 05:30 UTC. Worst slew 306.6 ps at SS
+  (``place12751/A``), setup +2.7 ps at SS (``func``, ``bist``), hold
+  +9.4 ps (``shift`` at SS), IR drop 2.46 % (VDD) and 1.89 % (VSS),
+  register clock pins 45.1 ps at TT, power 349.2 mW; record passed against
+  the figures that ``runs/signoff.csv`` held, which now hold this run's
+  cell area, wire and power.
+- ``signoff run signoff/hake_slice.toml -j 4`` (``runs/hake_slice_signoff.txt``):
+  ``SIGNOFF PASS hake_slice: 29 passed``, from 05:31 to 05:49 UTC, on the
+  slice of the build above (unchanged since), record passed.
+- ``make flat-timing``: PASS; setup +2.7 ps at SS, hold +11.7 ps at FF
+  (``shift``), 12,736 of 12,736 clock pins clocked in every mode and corner.
+- ``make -f flow/checks.mk check-all``: 10 of 10; the top's worst macro or
+  slice side 68.2 ps at ``u_slice_1/lk_credit``.
+- ``make top-clock-report``: 73 clock network pins over 60 ps at TT, worst
+  ``clone_1_u_core_clock_mux/B1`` 135.2 ps, as on the first round's layout.
+- ``make handoff``: the views of both levels (``doc/integration.rst``),
+  about 5 min.
+
+Where the tree stage's hold buffers sit
+---------------------------------------
+
+``scripts/hold_buffer_groups.tcl`` (``HB_DB`` set to the tree stage's
+``base/4_cts.odb`` of this build) groups the 1,016 hold buffers by the pins
+that each chain of them joins::
+
+   414 buffers   141 chains  logic:Y -> flop:D:u_west
+   250 buffers    64 chains  port:dreq_data -> logic:A
+   195 buffers    64 chains  port:hreq_data -> logic:A
+    41 buffers    34 chains  flop:QN:u_match -> flop:SI:u_match
+    30 buffers    10 chains  port:srsp_data -> logic:A
+    13 buffers    10 chains  flop:QN:u_snoop -> flop:SI:u_snoop
+    12 buffers     5 chains  port:scan_in -> logic:A
+    11 buffers    11 chains  flop:QN:u_east -> flop:SI:u_east
+
+and 50 more in smaller groups. 898 sit on the 141 west request and
+response inputs (``hreq``, ``dreq`` and ``srsp`` data and valid), in a
+chain between each port and its input buffer and another between that
+buffer and its ``u_west`` register; 87 on scan links inside the top's
+modules; 15 on ``scan_in`` and ``scan_en``; 16 elsewhere. A hold report
+in OpenROAD on the final layout (flow extraction, ``hake_sf_func.sdc``,
+FF) shows the cause on ``hreq_data[5]``: the input delay counts from the
+reference register of the mean clock arrival, which the fast corner's
+early derate puts at 303.5 ps, while ``u_west.request_data[5]`` is clocked
+at 356.7 ps under the late derate; with 8 ps of uncertainty and 4.1 ps of
+hold time, a minimum input delay of 0 needs about 65 ps on the path. The
+path has 9 buffers and +60.6 ps of hold there, so the stage over-repaired
+it. The row ``hold_buffers`` stays open: the cause is found, not fixed.
+
 Clock pins that each mode reaches
 ---------------------------------
 
@@ -273,7 +381,10 @@ The pending row ``drt_reroute`` (a fault of the router) was tried again on
 this build: the routed slice before its ECO (``5_route.odb``) was routed
 once more with nothing changed, at 4 threads. The first pass left 244
 markers and the second optimization pass stopped with ``DRT-1231`` on
-``u_queue.g_entry[2].u_entry.q[40]$_DFF_P_/SE``, as before. The row stays.
+``u_queue.g_entry[2].u_entry.q[40]$_DFF_P_/SE``, as before. Tried once
+more on 2026-12-25 (04:54 to 05:22 UTC, the same database, script and
+thread count): 244 markers after the first and the second pass, then
+``DRT-1231`` on the same pin in the third. The row stays.
 
 CI
 --

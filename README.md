@@ -12,34 +12,34 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_sf_route.png" width="360" alt="Routed top level, hake_sf">
 
-**Not signed off.** The build of commit 7ee3a55, made from an empty build
-folder on 2026-12-24 by `make -k -j 3 signoff` (the one command, 5 h 57 min
-from start to its last step), gave `SIGNOFF PASS hake_slice` (29 passed)
-and `SIGNOFF FAIL hake_sf` (28 passed; failed: electrical, record). The
-top's miss is one pin over the slew limit, `place12052/A` at 323.2 ps at SS
-against 320 ps, which the flow's ECO (slew threshold 288 ps on its own
-extraction) did not see; record failed on figures recorded from the
-earlier layout, which `runs/signoff.csv` now holds for this build (not yet
-judged by a run). That build carries
-the repairs of commit 738d11a: `rst_n` low at one rising edge of `clk`
-resets the whole core at the same edges, a control write that starts after
-`rst_n` has risen is carried out, every register is clocked in `shift`, and
-the collar select is timed in `func` and `bist`
-([runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst)). The change
-was laid out by a new run from RTL, not by an ECO on the earlier layout, so
-no ECO patch exists for it. Setup and hold are met in every mode at both levels, and flat timing
-closes with every register clocked in every mode. The design is not signed off by
-the requirements' measure yet: the rows under Open below stay. The figures
-below come from that build unless a row says otherwise.
+**SIGNOFF PASS at both levels; open rows stay.** The top's final layout
+is the build of commit 7ee3a55 (made from an empty build folder on
+2026-12-24 by `make -k -j 3 signoff`, 5 h 57 min as one command), carried
+on by a second round of the top's ECO (`make top-eco-final`, commit
+c425788) on 2026-12-25. Its whole runs gave `SIGNOFF PASS hake_sf` (30
+passed) and `SIGNOFF PASS hake_slice` (29 passed), and flat timing closes
+with every register clocked in `func`, `bist` and `shift` at SS and FF
+([runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst)). That build
+carries the repairs of commit 738d11a: `rst_n` low at one rising edge of
+`clk` resets the whole core at the same edges, a control write that starts
+after `rst_n` has risen is carried out, every register is clocked in
+`shift`, and the collar select is timed in `func` and `bist`. The change
+was laid out by a new run from RTL, not by an ECO on an earlier layout, so
+no ECO patch exists for it. The one command `make signoff` has not yet been
+run from an empty build folder with the second ECO round and the hand-off
+views in its chain, and the rows under Open below stay; the requirements'
+measure of signed off (one such run passing at every level, and the
+project's scripts) is therefore not yet met. The figures below come from
+the final layout unless a row says otherwise.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
 [runs/runs.rst](runs/runs.rst). The SRAM timing is the kit's typical-only view
 derated by 10 %, so every timing figure that crosses a macro is an estimate.
-"Top run" is the top's whole run of the build of commit 7ee3a55
+"Top run" is the top's whole run of the final layout, 2026-12-25
 ([runs/hake_sf_signoff.txt](runs/hake_sf_signoff.txt)), "slice run" the
-slice's ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
+slice's of the same day ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -52,14 +52,14 @@ slice's ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
 | Paths into or out of a way macro, func, SS | at least 60 ps | at least 93.7 ps | `make check-macro-slack` |
 | Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +2.7 ps (`func`, `bist`) | top run |
 | Top hold at FF, every mode | slack at least 0 (flow target +15 ps) | +9.4 ps (`shift` at SS; +11.7 ps at FF) | top run |
-| Top slew | at most 320 ps | **323.2 ps** at SS (`place12052/A`), one pin over | top run |
+| Top slew | at most 320 ps | 306.6 ps at SS (`place12751/A`) | top run |
 | Register clock pins at TT | at most 60 ps | 45.1 ps | top run |
 | Clock network pins at TT (buffers and gates as well) | at most 60 ps | 135.2 ps (`clone_1_u_core_clock_mux/B1`), 73 pins over | `make top-clock-report` |
 | clk port skew, TT / FF | at most 58.8 ps | within the limit (clocks check, 21 of 21) | top run |
 | Top static IR drop | at most 2.5 % | 2.46 % | top run |
-| Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 68.3 ps (`u_slice_1/lk_credit`) | `make check-macro-slack` |
+| Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 68.2 ps (`u_slice_1/lk_credit`) | `make check-macro-slack` |
 | Flat timing across both levels, `func`, `bist`, `shift` at SS and FF | closes; every register clocked | setup +2.7 ps at SS, hold +11.7 ps at FF; 12,736 of 12,736 clock pins clocked in every mode and corner | `make flat-timing` |
-| Detailed routings of the top | one, and one ECO | one (2 h 17 min, 14 threads) and the ECO's (73 changed nets and 156 over moved cells, 47 min with its finish) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
+| Detailed routings of the top | one, and the ECO's | one (2 h 17 min, 14 threads) and the ECO's two rounds (73 changed nets and 156 over moved cells, 47 min with its finish; then 2 and 9, 35 min) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
 | Top DRC, LVS, routing, equivalence, crossings, gate-level runs | clean | clean; gate-level runs 24 of 24 | top run |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; slice 30 of 30, 19 of 20 (`hake_slice.sv:307`, [runs/mutants.rst](runs/mutants.rst)) | top run, slice run |
 | Line and branch coverage | 90 % | top 100 % and 99.67 %; slice 100 % and 98.89 % | top run, slice run |
@@ -67,7 +67,7 @@ slice's ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.txt)).
 | Channels between slices | at most 12 um | 11.98 um | `make check-channels` |
 | Hold buffers of the top's tree stage | found and fixed at their cause | 1,016 | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
 | Power at TT, workload | reported | 349.2 mW | top run |
-| `make signoff` from an empty build folder | within 5 h | **5 h 57 min** as one command (`make -k -j 3 signoff`) | `build/signoff_steps.txt`, [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
+| `make signoff` from an empty build folder | within 5 h | **5 h 57 min** as one command (`make -k -j 3 signoff`, build of commit 7ee3a55, before the ECO's second round and the hand-off views joined the chain) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
 | CI (`make ci`) from a clean checkout | within 20 min | 13 min 14 s, on a machine also running the build | `.ci/run` |
 
 ## Closed and open
@@ -81,30 +81,28 @@ commit 738d11a); the reference model and the self-checking testbench
 (twelve runs); the constraints of both levels by mode, with every register
 clocked in `shift` and the collar select timed; CI with coverage at both
 levels and the mutants of both; the slice to GDS with its views and its
-whole run (PASS); the top to GDS with one detailed routing and one
-incremental ECO, setup and hold met in every mode, flat timing closed with
-every register clocked, the own checks (10 of 10).
+whole run (PASS); the top to GDS with one detailed routing and two
+incremental ECO rounds, its whole run (PASS), setup and hold met in every
+mode, flat timing closed with every register clocked, the own checks
+(10 of 10); the hand-off views (`make handoff`) and the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 Open, each a row of [signoff/pending](signoff/pending) unless it says
 otherwise:
-- The top's whole run: one pin at 323.2 ps against the 320 ps slew limit
-  (`place12052/A`), and the record of figures (this build's are now in
-  `runs/signoff.csv`). Not in signoff/pending, since both are checks of the
-  sign-off command; the next step is an ECO round on the routed top.
 - The flow's margins against one routing's variation: setup +2.7 ps
   against +25 ps, hold +9.4 ps against +15 ps, macro and slice sides
-  68.3 ps against 75 ps (`top_margins`).
+  68.2 ps against 75 ps (`top_margins`).
 - Clock network pins over 60 ps at TT: 73, worst 135.2 ps at the core
   clock mux's clone (`clock_network`).
-- The tree stage's hold buffers, 1,016, not yet broken down by cause
-  (`hold_buffers`).
-- `make signoff` within 5 h: 5 h 57 min (`make_signoff`).
+- The tree stage's hold buffers, 1,016: 898 on the 141 west request and
+  response inputs, from the port budget's minimum input delay of 0 against
+  the input registers' late clock; found, not yet fixed (`hold_buffers`).
+- `make signoff` within 5 h: 5 h 57 min, before the ECO's second round
+  (35 min) and the hand-off views joined its chain; not yet run as one
+  command with them (`make_signoff`).
 - The router cannot route a routed database again without a workaround
-  (`drt_reroute`, a fault of the tool, tried again on this build).
+  (`drt_reroute`, a fault of the tool, tried again on 2026-12-25).
 - The register files' power in the drop analysis (`top_regfile_power`).
-- There is no Makefile target that builds the hand-off views of the whole
-  block, and no integration notes in `doc/` yet (not in
-  signoff/pending; both are asked for by the requirements).
 
 Earlier layouts of the top and their figures stay in the older records
 ([runs/hake_sf_closure.rst](runs/hake_sf_closure.rst),
@@ -139,7 +137,8 @@ side, and each step's start, end and thread count go to
 | `make top-place`, `make top-cts` | top netlist, floorplan, placement and clock tree |
 | `make top-route-repair` | global route and the repairs on the global routes (`make top-route-margin` alone reruns the last three sessions) |
 | `make top-route-detail` | the top's one detailed routing and its finish |
-| `make top-eco` | the ECO on the routed top and the routing of its changed nets, to the final GDS |
+| `make top-eco`, `make top-eco-final` | the ECO's two rounds on the routed top (the second on the first's layout), each with the routing of its changed nets; the second gives the final GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, and a list with MD5 sums |
 | `make top-route-estimate` | timing of the final global routes, one corner and mode a session |
 | `make rc-compare RC_LEVEL=top` | the global-route estimate against the routed level's extraction, with fitted layer values |
 | `make flat-timing` | both levels flat, every mode at SS and FF |
@@ -166,5 +165,5 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `scripts/` | CI stages and the project's own checks |
 | `tests/` | bad inputs for the own checks, and the four-state bench |
 | `signoff/` | sign-off configurations, the specification's limits, pending misses |
-| `doc/` | specification, plan, review table, model-check notes |
+| `doc/` | specification, plan, integration notes, review table, model-check notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
