@@ -307,6 +307,15 @@ above):
   slice side 68.2 ps at ``u_slice_1/lk_credit``.
 - ``make top-clock-report``: 73 clock network pins over 60 ps at TT, worst
   ``clone_1_u_core_clock_mux/B1`` 135.2 ps, as on the first round's layout.
+  The report now also lists those pins by net
+  (``runs/hake_sf_clock_6_final_typical.txt``, rerun with
+  ``TOP_CLOCK_STAGES=final:6_final``): 41 pins on 15 nets just below the
+  match table's key clock gates (up to 96.6 ps), 7 on the ``scan_clk``
+  input's repeater chain to the clock mux (up to 135.2 ps, a path that
+  only ``shift`` uses), 5 on one leaf-level net of ``core_clk``
+  (112.1 ps), 13 on three trunks of ``core_clk_regs`` (up to 63.6 ps), 5
+  on the slices' clock trunks (up to 75.4 ps) and 2 on a delay buffer's
+  net.
 - ``make handoff``: the views of both levels (``doc/integration.rst``),
   about 5 min.
 

@@ -317,6 +317,31 @@ lappend lines "Clock network pins (buffers, clock gates and registers): [llength
 foreach entry [lrange $network 0 9] {
   lappend lines [format "    %-60s %7.1f  on %s" {*}$entry]
 }
+# The pins over the limit by net, with each net's driver
+set over_nets {}
+foreach entry $network {
+  lassign $entry pin slew net_name
+  if {$slew <= $network_limit} {
+    continue
+  }
+  if {![dict exists $over_nets $net_name]} {
+    dict set over_nets $net_name [list 0 $slew]
+  }
+  lassign [dict get $over_nets $net_name] count worst
+  dict set over_nets $net_name [list [expr {$count + 1}] $worst]
+}
+if {[dict size $over_nets] > 0} {
+  lappend lines "  over $network_limit ps, by net (pins, worst, driver):"
+  dict for {net_name value} $over_nets {
+    set driver "port"
+    foreach term [[[ord::get_db_block] findNet $net_name] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver "[[$term getInst] getName] ([[[$term getInst] getMaster] getName])"
+      }
+    }
+    lappend lines [format "    %-50s %4d %7.1f  %s" $net_name {*}$value $driver]
+  }
+}
 lappend lines ""
 
 # OpenSTA's own view, which adds uncertainty and pessimism removal. With

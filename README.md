@@ -92,8 +92,10 @@ otherwise:
 - The flow's margins against one routing's variation: setup +2.7 ps
   against +25 ps, hold +9.4 ps against +15 ps, macro and slice sides
   68.2 ps against 75 ps (`top_margins`).
-- Clock network pins over 60 ps at TT: 73, worst 135.2 ps at the core
-  clock mux's clone (`clock_network`).
+- Clock network pins over 60 ps at TT: 73, worst 135.2 ps on the
+  `scan_clk` input's repeater chain to the core clock mux's clone; 41 are
+  on the first level below the match table's key clock gates
+  (`clock_network`).
 - The tree stage's hold buffers, 1,016: 898 on the 141 west request and
   response inputs, from the port budget's minimum input delay of 0 against
   the input registers' late clock; found, not yet fixed (`hold_buffers`).
