@@ -108,10 +108,9 @@ top-route-margin:
 # changed nets alone. Round one (make top-eco, flow variant eco) starts
 # from the routed top (variant route); round two (make top-eco-final,
 # variant final) from round one's layout, since the nets that round one
-# routes again change the load of nets beside them (on the build of commit
-# 7ee3a55, net12040 of place12053 went from 33.4 to 43.8 fF with its own
-# wire unchanged, and place12052/A from 234.9 to 323.2 ps at SS).
-# Variant final's 6_final is the top's final layout.
+# routes again change the load of nets beside them and can put a pin that
+# it did not touch over the slew limit. Variant final's 6_final is the
+# top's final layout.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/eco
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/hake_sf/final
 TOP_ECO_HOLD_MARGIN ?= 10
