@@ -65,10 +65,10 @@ slice's of the same day ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.t
 | Line and branch coverage | 90 % | top 100 % and 99.67 %; slice 100 % and 98.89 % | top run, slice run |
 | SLVT share | at most 25 % per level | 0 % at both levels | `make check-vt` |
 | Channels between slices | at most 12 um | 11.98 um | `make check-channels` |
-| Hold buffers of the top's tree stage | found and fixed at their cause | 1,016 | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
+| Hold buffers of the top's tree stage | found and fixed at their cause | 1,016; 898 on the 141 west inputs, cause found, not fixed | `scripts/hold_buffer_groups.tcl`, [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
 | Power at TT, workload | reported | 349.2 mW | top run |
 | `make signoff` from an empty build folder | within 5 h | **5 h 57 min** as one command (`make -k -j 3 signoff`, build of commit 7ee3a55, before the ECO's second round and the hand-off views joined the chain) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
-| CI (`make ci`) from a clean checkout | within 20 min | 13 min 14 s, on a machine also running the build | `.ci/run` |
+| CI (`make ci`) from a clean checkout | within 20 min | 10 min 11 s (commit f7baa99, empty HOME, 2026-12-25) | `.ci/run` |
 
 ## Closed and open
 
