@@ -138,12 +138,22 @@ top-eco:
 top-eco-final:
 	$(call top_eco_round,$(TOP_ECO_RESULTS),final,8_3_final_func,8_4_final_shift)
 
-# Detailed routing of the changed nets alone, then fill and the finish
+# Detailed routing of the changed nets alone, then fill and the finish.
+# The finish's threshold voltage swaps (eco.tcl) of the final layout also
+# aim at the flow's margins: TOP_FINAL_SETUP_MARGIN on every path and
+# TOP_FINAL_MACRO_SLACK around the macros and slices.
 TOP_ECO_VARIANT ?= eco
+TOP_FINAL_SETUP_MARGIN ?= 25
+TOP_FINAL_MACRO_SLACK ?= 75
+TOP_FINISH_ARGS_final = ECO_SETUP_MARGIN=$(TOP_FINAL_SETUP_MARGIN) ECO_MACRO_SLACK=$(TOP_FINAL_MACRO_SLACK)
+.PHONY: top-eco-finish
 top-eco-route:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-orfs-run FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_CORES=$(TOP_DRT_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/top/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_ECO_VARIANT)
+
+top-eco-finish:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) $(TOP_FINISH_ARGS_$(TOP_ECO_VARIANT)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing of the global routes that detailed routing starts from, one corner and mode a session
 TOP_ESTIMATES ?= slow:func typical:func fast:func slow:shift fast:shift

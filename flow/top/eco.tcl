@@ -16,8 +16,9 @@
 # The routed database only changes when setup misses.
 #
 # Settings (environment): ECO_MACRO_SLACK, the slack to reach around a
-# macro (ps); ECO_SETUP_UNCERTAINTY, the clocks' setup uncertainty in the
-# SDC (ps); ECO_OUT, the database written (default 6_1_fill.odb of the
+# macro (ps); ECO_SETUP_MARGIN, the slack to reach on every other path
+# (ps, default 0); ECO_SETUP_UNCERTAINTY, the clocks' setup uncertainty in
+# the SDC (ps); ECO_OUT, the database written (default 6_1_fill.odb of the
 # flow).
 
 proc eco_env {name default} {
@@ -27,6 +28,7 @@ proc eco_env {name default} {
   return $default
 }
 set macro_slack [eco_env ECO_MACRO_SLACK 65]
+set setup_margin [eco_env ECO_SETUP_MARGIN 0]
 set setup_uncertainty [eco_env ECO_SETUP_UNCERTAINTY 35]
 set eco_out [eco_env ECO_OUT $::env(RESULTS_DIR)/6_1_fill.odb]
 
@@ -93,6 +95,10 @@ foreach out $macro_outputs {
 }
 puts [format "ECO: %d of %d macro outputs searched" $searched [llength $macro_outputs]]
 set capture_pins [lsort -unique $capture_pins]
+if {$setup_margin > 0} {
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $setup_margin}] [all_clocks]
+  puts [format "ECO: every clock takes %.1f ps of setup uncertainty" [expr {$setup_uncertainty + $setup_margin}]]
+}
 set uncertainty [expr {$setup_uncertainty + $macro_slack}]
 set_clock_uncertainty -setup $uncertainty [concat $macro_clock_pins $capture_pins]
 puts [format "ECO: %d macro clock pins and %d register clock pins take %.1f ps of setup uncertainty; %d paths from a macro to an output port are not covered" \
@@ -102,7 +108,7 @@ set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: %d slew and %d capacitance violations, worst setup slack %.1f ps with the macro target, worst hold slack %.1f ps" \
+puts [format "ECO: %d slew and %d capacitance violations, worst setup slack %.1f ps with the targets, worst hold slack %.1f ps" \
   $slews $loads $setup $hold]
 if {$slews > 0 || $loads > 0 || $hold < 0} {
   puts "ECO: the slew, capacitance and hold misses above are not repaired here"
@@ -177,7 +183,7 @@ if {$unwired > 0} {
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: %d threshold voltage swaps, worst setup slack now %.1f ps with the macro target, worst hold slack %.1f ps" \
+puts [format "ECO: %d threshold voltage swaps, worst setup slack now %.1f ps with the targets, worst hold slack %.1f ps" \
   [llength $swapped] $setup $hold]
 report_checks -path_delay max -group_path_count 5 -format end
 
