@@ -287,24 +287,64 @@ Two faults of the stage came to light on the way, and both are mended in
   it read. That check was seen to fail on a copy of the first round's
   layout with one port removed, and the final layout has its 408 ports.
 
+Margins at the finish. The finish of the second round (its fill step,
+``flow/top/eco.tcl``) swaps cells of failing paths to their
+low-threshold twins of the same footprint, so no wire changes. It aimed
+at 65 ps around the macros and slices and at zero elsewhere, which left
+setup +2.7 ps at SS and the worst slice side at 68.2 ps (the results of
+the first whole run below). It now aims at the flow's margins in the
+final layout: ``TOP_FINAL_SETUP_MARGIN`` (25 ps) on every path and
+``TOP_FINAL_MACRO_SLACK`` (75 ps) around the macros and slices (commit
+7144bb7). Rerun alone (``make top-eco-finish TOP_ECO_VARIANT=final``,
+5 min), it read
+(``logs/asap7/hake_sf/final/6_1_fill.log``)::
+
+   ECO: every clock takes 60.0 ps of setup uncertainty
+   ECO: 10 macro clock pins and 4 register clock pins take 110.0 ps of setup uncertainty; 0 paths from a macro to an output port are not covered
+   ECO: 0 slew and 0 capacitance violations, worst setup slack -22.3 ps with the targets, worst hold slack 13.8 ps
+   ECO: round 1, 5 failing paths, 43 cells swapped
+   ECO: 43 threshold voltage swaps, worst setup slack now 6.6 ps with the targets, worst hold slack 13.8 ps
+
+The five paths were the two match-table clock gate enables, the
+unexpected-response flag, a slice credit count and a status bit. Flat
+timing then read setup +31.6 ps at SS for the top alone (+19.4 ps flat,
+inside the slice), hold unchanged; the worst macro or slice side is now
+82.9 ps (``u_snoop.u_ram.u_macro/wdata_in[1]``). The earlier final
+layout's databases were kept aside until the whole run below had judged
+the new one.
+
+The second round's layout was judged once before the finish aimed at the
+margins (that layout's own whole run, 04:47 to 05:30 UTC): ``SIGNOFF PASS
+hake_sf: 30 passed``, worst slew 306.6 ps at SS (``place12751/A``), setup
++2.7 ps at SS, hold +9.4 ps (``shift`` at SS). Flat timing passed, the own
+checks gave 10 of 10 (worst slice side 68.2 ps), and ``runs/signoff.csv``
+took that run's cell area, wire and power. After the finish was rerun with
+the margins, the top's whole run (06:10 to 06:45 UTC) failed record alone,
+on the setup figure that had grown from 0.002682 to 0.031639 ns against
+the recorded one; ``runs/signoff.csv`` then took that run's setup and hold,
+and the top was run again.
+
 Whole runs of the final layout (the slice's files are those of the build
 above):
 
 - ``signoff run signoff/hake_sf.toml -j 8`` (``runs/hake_sf_signoff.txt``):
   ``SIGNOFF PASS hake_sf: 30 passed; not applicable: frozen, antenna,
-  rebuilt, faults``, from 04:47 to 05:30 UTC. Worst slew 306.6 ps at SS
-  (``place12751/A``), setup +2.7 ps at SS (``func``, ``bist``), hold
-  +9.4 ps (``shift`` at SS), IR drop 2.46 % (VDD) and 1.89 % (VSS),
-  register clock pins 45.1 ps at TT, power 349.2 mW; record passed against
-  the figures that ``runs/signoff.csv`` held, which now hold this run's
-  cell area, wire and power.
+  rebuilt, faults``, from 06:45 to 07:14 UTC. Setup +31.6 ps at SS
+  (``func``, ``bist``; ``u_east.init_done_relay[2]`` to ``u_bist.phase[1]``),
+  hold +9.3 ps (``shift`` at SS, ``scan_in[10]`` to a scan input of
+  ``u_snoop``) and +11.7 ps at FF, worst slew 306.6 ps at SS
+  (``place12751/A``), IR drop 2.46 % (VDD) and 1.89 % (VSS), register
+  clock pins 45.1 ps at TT, power 349.2 mW, DRC and LVS clean, mutants 30
+  of 30 and 20 of 20, record passed.
 - ``signoff run signoff/hake_slice.toml -j 4`` (``runs/hake_slice_signoff.txt``):
   ``SIGNOFF PASS hake_slice: 29 passed``, from 05:31 to 05:49 UTC, on the
   slice of the build above (unchanged since), record passed.
-- ``make flat-timing``: PASS; setup +2.7 ps at SS, hold +11.7 ps at FF
-  (``shift``), 12,736 of 12,736 clock pins clocked in every mode and corner.
+- ``make flat-timing``: PASS; setup +31.6 ps at SS for the top alone and
+  +19.4 ps flat (inside the slice), hold +11.7 ps at FF (``shift``),
+  12,736 of 12,736 clock pins clocked in every mode and corner.
 - ``make -f flow/checks.mk check-all``: 10 of 10; the top's worst macro or
-  slice side 68.2 ps at ``u_slice_1/lk_credit``.
+  slice side 82.9 ps at ``u_snoop.u_ram.u_macro/wdata_in[1]``; LVT 2,834
+  of 42,850 cells, SLVT none.
 - ``make top-clock-report``: 73 clock network pins over 60 ps at TT, worst
   ``clone_1_u_core_clock_mux/B1`` 135.2 ps, as on the first round's layout.
   The report now also lists those pins by net

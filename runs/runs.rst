@@ -382,11 +382,22 @@ placement figures use placement parasitics and ideal clocks.
    * - top, second ECO round on that build (make top-eco-final), whole run
      - c425788 (flow), on the build of 7ee3a55; run of 2026-12-25
      - ``hake_sf``
-     - GDS; whole sign-off run PASS (30 passed)
+     - GDS; whole sign-off run PASS (30 passed); its finish was then run again (next row)
      - +2.7 (``func`` at SS, sign-off); flat timing +2.7
      - 0 (setup)
      - +9.4 (``shift`` at SS, sign-off), +11.7 at FF; flat +11.7 at FF
      - 0 (global)
      - 0 after the fourth pass of the round's routing (408 after the first); sign-off's DRC clean
+     - 376.4 x 272.4 um core; 105,374 um2 die
+     - `Core reset repair and the untimed paths <hake_sf_reset_build.rst>`_
+   * - top, final layout: the second round's finish again with the flow's setup margins, whole run
+     - 7144bb7 (flow), on the build of 7ee3a55; run of 2026-12-25
+     - ``hake_sf``
+     - GDS; whole sign-off run PASS (30 passed)
+     - +31.6 (``func`` at SS, sign-off); flat timing +19.4 (inside a slice)
+     - 0 (setup)
+     - +9.3 (``shift`` at SS, sign-off), +11.7 at FF; flat +11.7 at FF
+     - 0 (global)
+     - no routing change (43 threshold voltage swaps); sign-off's DRC clean
      - 376.4 x 272.4 um core; 105,374 um2 die
      - `Core reset repair and the untimed paths <hake_sf_reset_build.rst>`_

@@ -10,11 +10,11 @@ hake_sf,core_area_um2,102552
 hake_sf,die_area_um2,105374
 hake_sf,excepted_endpoints,452
 hake_sf,exceptions,22
-hake_sf,hold_slack_ns,0.009385
+hake_sf,hold_slack_ns,0.009286
 hake_sf,max_delays_ns,11.176
 hake_sf,period_ns,1.176
 hake_sf,power_mw,349.175
-hake_sf,setup_slack_ns,0.002682
+hake_sf,setup_slack_ns,0.031639
 hake_sf,synth_cells,35237
 hake_sf,timed_endpoints,41735
 hake_sf,wire_length_um,678651

@@ -16,7 +16,9 @@ at the SS corner, with memory BIST over APB and scan.
 is the build of commit 7ee3a55 (made from an empty build folder on
 2026-12-24 by `make -k -j 3 signoff`, 5 h 57 min as one command), carried
 on by a second round of the top's ECO (`make top-eco-final`, commit
-c425788) on 2026-12-25. Its whole runs gave `SIGNOFF PASS hake_sf` (30
+c425788) on 2026-12-25, whose finish was then run again with the flow's
+setup margins (`make top-eco-finish TOP_ECO_VARIANT=final`, commit
+7144bb7). Its whole runs gave `SIGNOFF PASS hake_sf` (30
 passed) and `SIGNOFF PASS hake_slice` (29 passed), and flat timing closes
 with every register clocked in `func`, `bist` and `shift` at SS and FF
 ([runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst)). That build
@@ -26,7 +28,7 @@ after `rst_n` has risen is carried out, every register is clocked in
 `shift`, and the collar select is timed in `func` and `bist`. The change
 was laid out by a new run from RTL, not by an ECO on an earlier layout, so
 no ECO patch exists for it. The one command `make signoff` has not yet been
-run from an empty build folder with the second ECO round and the hand-off
+run from an empty build folder with the ECO's second round, its margin finish and the hand-off
 views in its chain, and the rows under Open below stay; the requirements'
 measure of signed off (one such run passing at every level, and the
 project's scripts) is therefore not yet met. The figures below come from
@@ -50,16 +52,16 @@ slice's of the same day ([runs/hake_slice_signoff.txt](runs/hake_slice_signoff.t
 | Slice outline | at most 19,776 um2 | 19,775.6 um2 (151.956 x 130.14 um) | slice run, goals |
 | Slice static IR drop | at most 0.5 % | 0.33 % (VSS) | slice run |
 | Paths into or out of a way macro, func, SS | at least 60 ps | at least 93.7 ps | `make check-macro-slack` |
-| Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +2.7 ps (`func`, `bist`) | top run |
-| Top hold at FF, every mode | slack at least 0 (flow target +15 ps) | +9.4 ps (`shift` at SS; +11.7 ps at FF) | top run |
+| Top setup at SS, routed, 3 modes | slack at least 0 (flow target +25 ps) | +31.6 ps (`func`, `bist`) | top run |
+| Top hold at FF, every mode | slack at least 0 (flow target +15 ps) | +9.3 ps (`shift` at SS; +11.7 ps at FF) | top run |
 | Top slew | at most 320 ps | 306.6 ps at SS (`place12751/A`) | top run |
 | Register clock pins at TT | at most 60 ps | 45.1 ps | top run |
 | Clock network pins at TT (buffers and gates as well) | at most 60 ps | 135.2 ps (`clone_1_u_core_clock_mux/B1`), 73 pins over | `make top-clock-report` |
 | clk port skew, TT / FF | at most 58.8 ps | within the limit (clocks check, 21 of 21) | top run |
 | Top static IR drop | at most 2.5 % | 2.46 % | top run |
-| Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 68.2 ps (`u_slice_1/lk_credit`) | `make check-macro-slack` |
-| Flat timing across both levels, `func`, `bist`, `shift` at SS and FF | closes; every register clocked | setup +2.7 ps at SS, hold +11.7 ps at FF; 12,736 of 12,736 clock pins clocked in every mode and corner | `make flat-timing` |
-| Detailed routings of the top | one, and the ECO's | one (2 h 17 min, 14 threads) and the ECO's two rounds (73 changed nets and 156 over moved cells, 47 min with its finish; then 2 and 9, 35 min) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
+| Paths into or out of a macro or slice at the top | at least 60 ps (flow target 75 ps) | 82.9 ps (`u_snoop.u_ram.u_macro/wdata_in[1]`) | `make check-macro-slack` |
+| Flat timing across both levels, `func`, `bist`, `shift` at SS and FF | closes; every register clocked | setup +19.4 ps at SS (inside a slice; the top's own paths +31.6 ps), hold +11.7 ps at FF; 12,736 of 12,736 clock pins clocked in every mode and corner | `make flat-timing` |
+| Detailed routings of the top | one, and the ECO's | one (2 h 17 min, 14 threads) and the ECO's two rounds (73 changed nets and 156 over moved cells, 47 min with its finish; then 2 and 9, 35 min, and its finish again with 43 threshold voltage swaps, 5 min) | [runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst) |
 | Top DRC, LVS, routing, equivalence, crossings, gate-level runs | clean | clean; gate-level runs 24 of 24 | top run |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; slice 30 of 30, 19 of 20 (`hake_slice.sv:307`, [runs/mutants.rst](runs/mutants.rst)) | top run, slice run |
 | Line and branch coverage | 90 % | top 100 % and 99.67 %; slice 100 % and 98.89 % | top run, slice run |
@@ -89,9 +91,9 @@ mode, flat timing closed with every register clocked, the own checks
 
 Open, each a row of [signoff/pending](signoff/pending) unless it says
 otherwise:
-- The flow's margins against one routing's variation: setup +2.7 ps
-  against +25 ps, hold +9.4 ps against +15 ps, macro and slice sides
-  68.2 ps against 75 ps (`top_margins`).
+- The flow's hold margin against one routing's variation: +9.3 ps
+  against +15 ps (`top_margins`; setup, +31.6 ps against +25 ps, and the
+  macro and slice sides, 82.9 ps against 75 ps, now meet theirs).
 - Clock network pins over 60 ps at TT: 73, worst 135.2 ps on the
   `scan_clk` input's repeater chain to the core clock mux's clone; 41 are
   on the first level below the match table's key clock gates
