@@ -12,27 +12,27 @@ at the SS corner, with memory BIST over APB and scan.
 
 <img src="runs/img/hake_sf_route.png" width="360" alt="Routed top level, hake_sf">
 
-**SIGNOFF PASS at both levels; open rows stay.** The top's final layout
-is the build of commit 7ee3a55 (made from an empty build folder on
-2026-12-24 by `make -k -j 3 signoff`, 5 h 57 min as one command), carried
-on by a second round of the top's ECO (`make top-eco-final`, commit
-c425788) on 2026-12-25, whose finish was then run again with the flow's
-setup margins (`make top-eco-finish TOP_ECO_VARIANT=final`, commit
-7144bb7). Its whole runs gave `SIGNOFF PASS hake_sf` (30
-passed) and `SIGNOFF PASS hake_slice` (29 passed), and flat timing closes
-with every register clocked in `func`, `bist` and `shift` at SS and FF
+**SIGNOFF PASS at both levels; open rows stay.** The top's final layout is
+the build of commit 7ee3a55 (made from an empty build folder on 2026-12-24
+by `make -k -j 3 signoff`, 5 h 57 min as one command), carried on by a
+second round of the top's ECO (`make top-eco-final`, commit c425788) on
+2026-12-25, whose finish was then run again with the flow's setup margins
+(`make top-eco-finish TOP_ECO_VARIANT=final`, commit 7144bb7). Its whole
+runs gave `SIGNOFF PASS hake_sf` (30 passed) and `SIGNOFF PASS hake_slice`
+(29 passed), and flat timing closes with every register clocked in `func`,
+`bist` and `shift` at SS and FF
 ([runs/hake_sf_reset_build.rst](runs/hake_sf_reset_build.rst)). That build
 carries the repairs of commit 738d11a: `rst_n` low at one rising edge of
 `clk` resets the whole core at the same edges, a control write that starts
 after `rst_n` has risen is carried out, every register is clocked in
-`shift`, and the collar select is timed in `func` and `bist`. The change
-was laid out by a new run from RTL, not by an ECO on an earlier layout, so
-no ECO patch exists for it. The one command `make signoff` has not yet been
-run from an empty build folder with the ECO's second round, its margin finish and the hand-off
-views in its chain, and the rows under Open below stay; the requirements'
-measure of signed off (one such run passing at every level, and the
-project's scripts) is therefore not yet met. The figures below come from
-the final layout unless a row says otherwise.
+`shift`, and the collar select is timed in `func` and `bist`. The change was
+laid out by a new run from RTL, not by an ECO on an earlier layout, so no
+ECO patch exists for it. The one command `make signoff` has not yet been run
+from an empty build folder with the ECO's second round, its margin finish
+and the hand-off views in its chain, and the rows under Open below stay; the
+requirements' measure of signed off (one such run passing at every level,
+and the project's scripts) is therefore not yet met. The figures below come
+from the final layout unless a row says otherwise.
 
 ## Targets and results
 
@@ -141,7 +141,7 @@ side, and each step's start, end and thread count go to
 | `make top-place`, `make top-cts` | top netlist, floorplan, placement and clock tree |
 | `make top-route-repair` | global route and the repairs on the global routes (`make top-route-margin` alone reruns the last three sessions) |
 | `make top-route-detail` | the top's one detailed routing and its finish |
-| `make top-eco`, `make top-eco-final` | the ECO's two rounds on the routed top (the second on the first's layout), each with the routing of its changed nets; the second gives the final GDS |
+| `make top-eco`, `make top-eco-final` | the ECO's two rounds on the routed top (the second on the first's layout), each with the routing of its changed nets and its finish; the second gives the final GDS, its finish swapping cells of the paths under the flow's setup margins to low threshold (`make top-eco-finish TOP_ECO_VARIANT=final` reruns that finish alone) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, and a list with MD5 sums |
 | `make top-route-estimate` | timing of the final global routes, one corner and mode a session |
 | `make rc-compare RC_LEVEL=top` | the global-route estimate against the routed level's extraction, with fitted layer values |
